@@ -15,7 +15,7 @@ define core_run
 	@grep -h "^FLOW\|^synth:\|^stitch:\|^check_setup:\|^floorplan:" $(CORE_BUILD)/logs/$(1).log || true
 endef
 
-.PHONY: core-synth core-scan core-floorplan core-pdn core-gpl core-place core-check core-budgets core-clean
+.PHONY: core-synth core-scan core-floorplan core-pdn core-gpl core-place core-cts core-grt core-route core-final core-gds core-check core-budgets core-clean
 
 core-synth: $(CORE_BUILD)/synth.v
 core-scan: $(CORE_BUILD)/scan.odb
@@ -23,6 +23,11 @@ core-floorplan: $(CORE_BUILD)/floorplan.odb
 core-pdn: $(CORE_BUILD)/pdn.odb
 core-gpl: $(CORE_BUILD)/gpl.checked
 core-place: $(CORE_BUILD)/place.odb
+core-cts: $(CORE_BUILD)/cts.odb
+core-grt: $(CORE_BUILD)/grt.odb
+core-route: $(CORE_BUILD)/route.odb
+core-final: $(CORE_BUILD)/final.odb
+core-gds: $(CORE_BUILD)/final.gds
 
 $(CORE_BUILD)/synth.v: $(CORE_RTL_FILES) $(CORE_FLOW)/synth.tcl $(CORE_SCRIPTS)
 	$(call core_run,synth,yosys -c $(CORE_FLOW)/synth.tcl)
@@ -47,6 +52,40 @@ $(CORE_BUILD)/gpl.checked: $(CORE_BUILD)/gpl.odb $(CORE_FLOW)/check_sdc.tcl $(CO
 
 $(CORE_BUILD)/place.odb: $(CORE_BUILD)/gpl.checked $(CORE_FLOW)/place.tcl
 	$(call core_run,place,openroad -no_init -exit $(CORE_FLOW)/place.tcl)
+
+$(CORE_BUILD)/cts.odb: $(CORE_BUILD)/place.odb $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/settings_route.tcl
+	$(call core_run,cts,openroad -no_init -exit $(CORE_FLOW)/cts.tcl)
+
+$(CORE_BUILD)/grt.odb: $(CORE_BUILD)/cts.odb $(CORE_FLOW)/grt.tcl $(CORE_FLOW)/settings_route.tcl
+	$(call core_run,grt,openroad -no_init -exit $(CORE_FLOW)/grt.tcl)
+
+$(CORE_BUILD)/route.odb: $(CORE_BUILD)/grt.odb $(CORE_FLOW)/drt.tcl $(CORE_FLOW)/settings_route.tcl
+	$(call core_run,drt,openroad -no_init -exit $(CORE_FLOW)/drt.tcl)
+
+# the routed database that the final stage takes: route.odb, or an ECO's database
+CORE_ROUTED ?= route.odb
+
+$(CORE_BUILD)/final.odb: $(CORE_BUILD)/$(CORE_ROUTED) $(CORE_FLOW)/final.tcl $(CORE_FLOW)/settings_route.tcl
+	$(call core_run,final,CORE_ROUTED=$(CORE_ROUTED) openroad -no_init -exit $(CORE_FLOW)/final.tcl)
+
+# gDS streamed by the flow's KLayout script from the final DEF, with the cells' and SRAMs' layouts merged in
+CORE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CORE_SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+CORE_SRAM_LEFS := $(foreach m,$(CORE_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+CORE_SRAM_GDS := $(foreach m,$(CORE_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
+
+$(CORE_BUILD)/klayout.lyt: $(CORE_PLATFORM)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(CORE_PLATFORM)/sg13g2.lyt --output $@ \
+	  --lef-files $(CORE_PLATFORM)/lef/sg13g2_tech.lef $(CORE_PLATFORM)/lef/sg13g2_stdcell.lef $(CORE_SRAM_LEFS) \
+	  --reference-dir $(CORE_BUILD) --map-files $(CORE_PLATFORM)/sg13g2.map > $(CORE_BUILD)/logs/klayout_tech.log 2>&1
+
+$(CORE_BUILD)/final.gds: $(CORE_BUILD)/final.odb $(CORE_BUILD)/klayout.lyt
+	@echo "mlfr_core: gds"
+	@klayout -zz -rd design_name=mlfr_core -rd in_def=$(CORE_BUILD)/final.def \
+	  -rd in_files="$(CORE_PLATFORM)/gds/sg13g2_stdcell.gds $(CORE_SRAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(CORE_BUILD)/klayout.lyt -rd layer_map=$(CORE_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(CORE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(CORE_BUILD)/logs/gds.log; exit 1; }
+	@grep -i "warn\|error" $(CORE_BUILD)/logs/gds.log | head -20 || true
 
 # floorplan and scan targets on the latest placement (CORE_CHECK_ODB=... for another)
 CORE_CHECK_ODB ?= $(CORE_BUILD)/gpl.odb

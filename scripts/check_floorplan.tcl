@@ -34,7 +34,7 @@ set port_sides {
     top    {spi_* irq_n test_mode scan_en scan_in* scan_out*}
     bottom {clk rst_n}
 }
-set corner_share 0.15
+set corner_share 0.25
 
 # the flow's settings
 verdict [expr {$floorplan_utilization == $target_utilization}] "settings: utilization $floorplan_utilization% is the target $target_utilization%"

@@ -46,7 +46,6 @@ set descriptor_gap 40.0
 # pins
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
-set pin_pitch 100.0
 set pin_size {0.3 2.0}
 
 # power grid

@@ -1,0 +1,40 @@
+source flow/common/open.tcl
+source flow/mlfr_core/settings.tcl
+source flow/mlfr_core/settings_route.tcl
+set started [clock seconds]
+set_thread_count $route_threads
+
+read_views $core_macros slow
+read_checkpoint $build/grt.odb $design
+read_guides $build/grt.guide
+set_routing_layers -signal $place_routing_layers
+
+detailed_route -output_drc $reports/drt_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# a diode round reroutes only the nets it touches
+for {set round 0} {$round < 2} {incr round} {
+    if {![check_antennas -report_file $reports/drt_antennas_$round.txt]} break
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    detailed_route -output_drc $reports/drt_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+check_antennas -report_file $reports/drt_antennas.txt
+
+write_db $build/route.odb
+
+set markers [expr {[file exists $reports/drt_drc.rpt] ? [regexp -all {violation type} [exec cat $reports/drt_drc.rpt]] : 0}]
+# violations left here are judged by sign-off's deck, and an ECO stage works on this database
+set stream [open $reports/drt_result.txt w]
+puts $stream "violations $markers"
+set open_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr open_nets
+    }
+}
+puts $stream "unrouted_nets $open_nets"
+close $stream
+puts "drt: $markers violations, $open_nets unrouted nets"
+
+stage_done drt $started
