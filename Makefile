@@ -7,6 +7,8 @@ export TMPDIR ?= /tmp
 include flow/mlfr_core.mk
 include flow/mlfr_chip.mk
 -include model/model.mk
+include scripts/sim.mk
+include scripts/layout.mk
 
 .PHONY: ci check-lock check-function check-early pictures signoff signoff-core signoff-chip
 
