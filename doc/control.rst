@@ -45,6 +45,18 @@ SPI shift logic           rst_n, spi_cs_n (rst_n alone in test mode)       spi_c
                                                                            synchronized
 ========================= ================================================ =========================
 
+The write that clears INGRESS_RESET toggles its request on the spi_sclk edge
+of its last bit. The toggle passes the core-side mlfr_sync, the register bus
+outputs and the CONTROL register, so CONTROL changes on the fourth clk_core
+edge after that bit, 25.7 to 34.3 ns after it. The change releases the
+ingress reset synchronizer asynchronously, ingress_reset_n rises on the
+second in_clk edge after it, and the write side takes its first byte on the
+third. The first in_clk edge after CONTROL changes is the second or the third
+after the last bit, as the phases decide, so the first byte taken is on the
+fourth or the fifth. The third in_clk edge comes at least 40 ns after the last
+bit, 5.7 ns after the latest change of CONTROL, which is the margin for clock
+insertion, the reset path and the synchronizer's recovery time.
+
 Ingress FIFO
 ------------
 

@@ -39,8 +39,8 @@ R6   medium   The scan and a late fragment of the same     The scan only reads. 
 R7   medium   An egress reset in mid-frame lost the        The walker and released counts are on        bench resets (30 egress    passed
               frame's chain.                               clk_core. An egress reset aborts the frame,  resets in mid-frame)
                                                            walks and returns its chain.
-R8   medium   An ingress reset in a fragment left the      Both FIFO pointers are cleared, the read     bench resets (ingress      passed; reset_steps fails
-              parser inside it.                            side released after the write side, and the  reset in each phase)
+R8   medium   An ingress reset in a fragment left the      Both FIFO pointers are cleared, the read     bench resets (ingress      passed; reset_steps failed at
+              parser inside it.                            side released after the write side, and the  reset in each phase)       f2f7125 and passes after it
                                                            open fragment is closed as errored.
 R9   medium   A scan pattern through a reset-control flop  In test mode every reset comes from rst_n.   scan shift simulation      not run
               cleared flops in mid-shift.
@@ -62,6 +62,12 @@ R15  low      SRAM clock pins carry no Liberty latency and SRAM clock pins are b
               cells.
 R16  low      Counters in the bundle-state SRAM used all   Counters are flops and validity lives in     bench workload (with the   passed
               its spare slots.                             the stored mask.                             scan running)
+R17  medium   Found by the bench, not by a review: the     The interface manual gives the fifth edge,   bench reset_steps (clear   failed at f2f7125 against the
+              interface manual took bytes from the fourth  derived from the SPI hand-off and the        at 32 phases of in_clk and fourth edge, passes after it
+              in_clk edge after the write that clears      release synchronizer, and says that bytes on clk, 8 stepped trials)
+              INGRESS_RESET, which the crossing reaches    the first three edges are not taken.
+              only for some clock phases, so a frame sent
+              there was lost in 3 of 8 trials.
 ==== ======== ============================================ ============================================ ========================== ==================================
 
 Cases of the second review

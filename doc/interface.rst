@@ -352,9 +352,15 @@ rst_n is asserted asynchronously. After it rises, the chip takes ingress bytes
 from the fourth rising edge of in_clk, a SPI transaction that starts at least
 200 ns later, and sends frames as soon as they are released. READY in STATUS
 is set at most 64 core cycles after rst_n rises, and frames that arrive earlier wait
-in the FIFO. After INGRESS_RESET is cleared, bytes are taken from the fourth
-in_clk rising edge after the clearing write's last bit. After EGRESS_RESET is
-cleared, the next released frame starts within 16 core cycles.
+in the FIFO. After INGRESS_RESET is cleared, bytes are taken from the fifth
+in_clk rising edge after the spi_sclk edge that samples the clearing write's
+last bit. Bytes on the first three of those edges are not taken, and whether a
+byte on the fourth is taken depends on the phases of in_clk and clk against
+spi_sclk. The clear reaches CONTROL through the SPI hand-off 25.7 to 34.3 ns
+after the last bit, and the FIFO takes its first byte on the third in_clk edge
+after that, since the release passes a two-flop synchronizer on in_clk. After
+EGRESS_RESET is cleared,
+the next released frame starts within 16 core cycles.
 
 With test_mode high the chip is in test. Every register is then reset by
 rst_n alone, and INGRESS_RESET, EGRESS_RESET and spi_cs_n reset nothing.

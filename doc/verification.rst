@@ -24,8 +24,9 @@ SPI master          mode 0 transactions at 25 MHz with the shortest spi_cs_n gap
                     read data and released while spi_cs_n is high
 egress monitor      samples the egress on the falling edge of eg_clk, takes the launching
                     rising edge as the frame's time, and checks eg_clk's period, framing,
-                    gaps, the round robin between bundles and that owed acknowledgements
-                    go before the next data frame
+                    gaps, the round robin between bundles, that owed acknowledgements
+                    go before the next data frame, and that eg_valid, eg_sof and eg_eof
+                    are low 0.5 ns after rst_n falls
 reference model     link map, link integrity subset with acknowledgements, reorder window,
                     duplicates, hunting, timeouts, frames, the eg_err rule, cell
                     accounting, counters and interrupt bits
@@ -60,7 +61,8 @@ Runs
 ----
 
 Each run is one value of ``+test``. Every run ends with a check of all
-counters of the links and bundles it used, FREE_CELLS at 480, FIFO_HIGH_WATER
+counters of the links and bundles it used, BUNDLE_FRAMES of all 32 bundles,
+FREE_CELLS at 480, FIFO_HIGH_WATER
 at most 256 and INT_STATUS against the model, and prints ``FIGURE cycles``
 and ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a run after 1.5 ms of
 simulated time.
@@ -75,7 +77,10 @@ workload        1,152 minimum fragments (4 bytes) back to back over every link a
 throughput      31 stored one-byte frames released by their missing fragment, the  R3, R12, goal
                 mean eg_sof interval (``fragment_interval_cycles``); then eight
                 full windows drained back to back under a minimum-fragment
-                backlog, and FIFO_HIGH_WATER (``fifo_high_water_bytes``)
+                backlog, and FIFO_HIGH_WATER (``fifo_high_water_bytes``); then
+                for each of the 80 pairs of bundles whose numbers differ in one
+                bit, a drain of ten fragments in one followed at once by an
+                in-order fragment of the other
 latency         a B fragment completing a frame with E stored at every distance    R4
                 from 1 to 31, with more frames stored behind it, in-order single
                 fragments of 1 to 200 bytes and in-order E fragments, each against
@@ -84,7 +89,8 @@ reorder         window full, duplicates, fragments outside the window, wrap from
                 4095 to 0, three 500-byte fragments in all six orders, frames of
                 1, 2, 8 and 200 bytes on a recycled free list, two bundles
                 draining back to back with strict alternation, random orders of
-                mixed frames
+                mixed frames, an open frame of 70 fragments dropped by the next B
+                fragment
 timeout         one lost fragment of a bundle that receives every slot             R5, S1
                 (``loss_recovery_ns``), skew after an idle period longer than the
                 timeout, an open frame timing out into hunting, a stored fragment
@@ -99,21 +105,28 @@ lip             ADD_LINK, HELLO and REMOVE_LINK on several links during a 901-by
                 frame, every acknowledgement compared, a replaced acknowledgement,
                 ADD_LINK_REJ on a disabled link, unexpected types, short and
                 errored messages, hello timeout with LINK_DOWN and irq_n,
-                LIP_ENABLE clear
+                LIP_ENABLE clear; then a message on all 48 links during a stored
+                901-byte frame and three times during EGRESS_RESET, so that every
+                link owes an acknowledgement at once, each time checked for link
+                order, LINK_CONFIG with ENABLE clear on every link, and every
+                link's LINK_CONFIG and LINK_STATUS after rst_n
 spi             reset values of every register, unlisted addresses, widths, read-  R10
                 only registers, bursts, cut transactions, live counters read
                 during traffic, W1C, irq_n for each mask bit, FIFO_HIGH_WATER and
                 MIN_FREE_CELLS writes, the first access after rst_n
 resets          rst_n at 100 ns in mid-traffic, INGRESS_RESET in three released     R7, R8
-                frames with the next frame's sof on the fourth in_clk edge after
-                the clear, EGRESS_RESET in mid-frame 30 times, frames released
-                during EGRESS_RESET starting within 16 cycles of the clear,
-                spi_cs_n in mid-transaction, both control resets then rst_n
-reset_steps     rst_n stepped in 2 ns steps across an in_clk cycle from random     R8, R10
+                frames with runts up to the third in_clk edge after the clear and
+                the next frame's sof on the fifth, EGRESS_RESET in mid-frame 30
+                times, frames released during EGRESS_RESET starting within 16
+                cycles of the clear, spi_cs_n in mid-transaction, both control
+                resets then rst_n
+reset_steps     rst_n stepped in 2 ns steps across an in_clk cycle from random     R8, R10, R17
                 traffic and clock phases, the first ingress byte on the fourth
                 in_clk edge after rst_n, rst_n stepped across a SPI write's hand-
                 off, spi_cs_n rising at 8 points after a write's last bit,
-                INGRESS_RESET stepped across an in_clk cycle in 8 trials,
+                INGRESS_RESET stepped across an in_clk cycle in 8 trials and
+                cleared at 32 phases of in_clk and clk, each with runts up to the
+                third in_clk edge after the clear and a frame on the fifth,
                 EGRESS_RESET stepped across eg_clk, all resets at their minimum
                 lengths together
 cases           (a) fragment 101 before 100 after an idle period, (b) an errored   R6, S1, S2, S4, S5,
@@ -177,6 +190,9 @@ disabling an up link
 HELLO on a down link                            counted in LIP_ERRORS and does not set INT_STATUS.LIP
 READY within 64 cycles of rst_n                 not visible at the pins, since the first SPI access may start
                                                 200 ns after rst_n; the bench checks READY at that access
+acknowledgements "served round robin over the   acknowledgements owed at the same time leave in link order,
+links"                                          wrapping after the last link, from the first one owed
+"rst_n is asserted asynchronously"              the egress outputs fall without waiting for a clock edge
 =============================================== ===============================================================
 
 Running
@@ -196,35 +212,63 @@ the two bench files and the kit's pad and SRAM models (with
 Results
 -------
 
-The table gives the last run of all twelve entries, made with
-``signoff run signoff/mlfr_chip.toml --only design,bench`` on the working
-tree, after cases (f) to (k) were added to ``cases``. The RTL was the
-uncommitted working tree whose ``rtl/*.v`` files hash to ``cd68adf27c91``
-(SHA-256 of their concatenation, first 12 digits). The design check passed,
-and the bench check ended open, with the one failing run listed in
-``tb/pending``. Wall times are those of the simulation alone, four runs at a
-time, with sign-off's build, and add up to 19.2 s.
+The table gives the last run of all twelve entries, made with ``signoff run
+signoff/mlfr_chip.toml --only lock,design,bench`` on the working tree, whose
+``rtl/*.v`` files are those of commit f2f7125 and hash to ``cd68adf27c91``
+(SHA-256 of their concatenation, first 12 digits). The lock, design and bench
+checks passed, and so did the same run of ``signoff/mlfr_core.toml``, with
+the same cycle counts and figures. The runs simulate 4.65 ms together. Wall
+times are those of the simulation alone, four runs at a time on a shared
+machine, and add up to 35.3 s in this run and 25.1 s in the core-level run.
 
-=============== ======= =========== ======== ===================================================
-Run             Result  Core cycles Wall (s) Figures and cause
-=============== ======= =========== ======== ===================================================
-workload        pass    25,771      1.02
-throughput      pass    19,035      1.32     ``fragment_interval_cycles`` 4.00,
-                                             ``fifo_high_water_bytes`` 89
-latency         pass    27,325      1.24     ``latency_max_cycles`` 14.96
-reorder         pass    40,978      1.31
-timeout         pass    21,494      0.99     ``loss_recovery_ns`` 20330
-errors          pass    36,030      1.87
-lip             pass    24,086      1.37
-spi             pass    35,724      1.95
-resets          pass    42,634      1.74
-reset_steps     fail    62,396      1.87     the frame sent on the fourth in_clk edge after
-                                             INGRESS_RESET was cleared was lost in 3 of 8
-                                             trials, and is taken from the fifth edge
-cases           pass    109,221     3.41     ``drain_fifo_high_water_bytes`` 124,
-                                             ``run_timeout_cycles`` 2039.1
-mixed           pass    32,197      1.16
-=============== ======= =========== ======== ===================================================
+=============== ======= =========== ========= ======== ===================================================
+Run             Result  Core cycles Simulated Wall (s) Figures
+=============== ======= =========== ========= ======== ===================================================
+workload        pass    25,771      221 us    1.16
+throughput      pass    28,704      246 us    2.88     ``fragment_interval_cycles`` 4.00,
+                                                       ``fifo_high_water_bytes`` 89
+latency         pass    29,117      250 us    2.53     ``latency_max_cycles`` 14.96
+reorder         pass    43,843      376 us    2.71
+timeout         pass    23,285      200 us    0.83     ``loss_recovery_ns`` 20330
+errors          pass    36,030      309 us    2.48
+lip             pass    59,448      510 us    5.18
+spi             pass    37,515      322 us    2.34
+resets          pass    44,696      383 us    4.06
+reset_steps     pass    70,745      607 us    4.00
+cases           pass    109,221     936 us    5.24     ``drain_fifo_high_water_bytes`` 124,
+                                                       ``run_timeout_cycles`` 2039.1
+mixed           pass    33,988      291 us    1.84
+=============== ======= =========== ========= ======== ===================================================
+
+Release after INGRESS_RESET
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit f2f7125 reset_steps failed at both levels, against the figure that
+the interface manual then gave: bytes taken from the fourth in_clk edge after
+the clearing write's last bit. The frame that the run sent on that edge was
+lost in 3 of its 8 trials and taken from the fifth. The figure was wrong,
+because CONTROL changes only 25.7 to 34.3 ns after the last bit, and the
+fourth edge is reached only when the second in_clk edge after the bit comes
+later than that change (control and periphery units, section Resets). The
+manual now gives the fifth edge and says that bytes on the first three are
+not taken.
+
+The run checks both in the 8 stepped trials and at 32 phases, eight of in_clk
+and four of clk against the last bit, which it sets by stretching one in_clk
+low phase before the write. A runt is sent on every in_clk edge from before
+the last bit up to the third edge after it, RUNT_FRAMES must not change, and
+a frame whose sof is on the fifth edge must leave. The fourth edge is left
+idle. In a variant of the bench that was not kept, the frame moved back to
+the fourth edge was lost in 5 of the 8 trials and at 14 of the 32 phases, and
+a runt added on the fourth edge was counted at the other 18 phases, exactly
+those at which the first in_clk edge after the last bit comes more than 5.7
+ns after the first clk edge, as derived. Both checks have therefore been seen
+to fail.
+
+The egress monitor now closes a frame cut by EGRESS_RESET as soon as the
+bench has seen the reset, rather than at the next eg_sof. The changed timing
+of resets had left its last egress reset on a frame with nothing behind it,
+and the run then waited 30 us for a frame that had been aborted.
 
 All six cases of Reorder model cases pass in ``cases``, which now runs for
 936 us of the watchdog's 1.5 ms. In case (j) irq_n fell 2039.1 core cycles
@@ -269,5 +313,284 @@ Earlier states of the RTL failed the same runs on frames released from stored
 fragments with idle cycles between bytes, on acknowledgements that did not go
 before the next data frame, on frames cut short with bytes following outside a
 frame, and on frames lost around EGRESS_RESET, so each of those checks has
-been seen to fail. No gate-level, coverage or mutant run has been made, since
-there is no netlist yet and those checks were not part of this run.
+been seen to fail. No gate-level run has been made, since there is no
+netlist yet.
+
+Coverage
+~~~~~~~~
+
+``signoff run signoff/mlfr_core.toml --only coverage`` and the same run of
+``signoff/mlfr_chip.toml``, on the working tree above, counted the twelve runs
+together at 97.4% of lines (2,012 of 2,066) and 97.2% of branches (797 of 820)
+at both levels, against a bar of 90%. Nothing is excluded. The run's
+``coverage/uncovered.txt`` lists the rest, mainly the FIFO overflow path,
+which the pins cannot reach at the stated rates, the test_mode arm of
+mlfr_reset_sync, the hello timer's saturation at 255, a second drop pulse
+for more than 126 fragments, and the reorder queue's and the egress's repairs
+of a reference or a row that arrives a cycle late.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/mlfr_core.toml --only mutants`` draws 30 mutants over
+all modules, of which 26 must be caught, and 20 in control logic, of which
+14 must be caught. The first draw on the working tree caught 25 of 30 and 18
+of 20. The survivors led to the checks below, after which the same draw caught
+29 of 30 and 19 of 20. The bench runs in the rows are those of the runs table.
+
+============================================= ==========================================================
+Survivor                                      Check added
+============================================= ==========================================================
+an owed flag cleared by another link's take   lip: every link owes an acknowledgement at once, and every
+                                              one must leave
+LINK_CONFIG with ENABLE clear raises UP       lip: LINK_STATUS of every link after ENABLE is cleared,
+                                              with LIP_ENABLE clear so that no hello timeout hides it
+a hello timer not reset by rst_n              lip: LINK_STATUS of every link after rst_n, with the timers
+                                              moved before it
+acknowledgements counted in BUNDLE_FRAMES     every run: BUNDLE_FRAMES of all 32 bundles
+of bundle 31
+a false bypass between bundles 16 and 24      throughput: a drain in each bundle followed at once by an
+                                              in-order fragment of a bundle one bit away
+============================================= ==========================================================
+
+The reorder run also drops an open frame of 70 fragments now, which takes the
+drop count past 63 and covers the split drop pulse. Two mutants of the core
+draw survive.
+
+=============================================== ========================================================
+Survivor                                        Why it stays
+=============================================== ========================================================
+mlfr_reorder.v:918, ``next_count >= 56`` read   The flag only stalls issue while a frame of 56 or more
+as ``>= 58``                                    fragments is in flight, so that a drop of more than 63
+                                                has its cycles. A frame needs 63 fragments for that, and
+                                                at 58 the flag still comes in time, so the mutant only
+                                                removes stalls for frames of 56 and 57 fragments, which
+                                                the pins show as a few cycles of timing within the
+                                                manual's bounds.
+mlfr_reorder.v:962, the dirty flag carried      The change is lost only when an operation that changes
+only when the earlier row was clean             a bundle's row is followed in the very next cycle by a
+                                                timeout check of the same bundle that does not fire,
+                                                with nothing after it on that bundle. At the pins that
+                                                is a one-cycle meeting of a fragment with the timer
+                                                scan. A variant of the bench that stepped an E fragment
+                                                across the expiry in 60 steps of 11 ns did not catch it,
+                                                since the mutant's extra write-backs also move the scan.
+=============================================== ========================================================
+
+The same command for ``signoff/mlfr_chip.toml`` draws its own set, since the
+instances are named from mlfr_chip. With all the checks above it caught 24 of
+30, against a bar of 26, and 15 of 20, against 14, so the chip's mutant check
+fails and stands in ``tb/pending``. Its first draw on the working tree, before
+the two checks in the next table, caught 22 of 30.
+
+============================================= ==========================================================
+Survivor                                      Check added
+============================================= ==========================================================
+mlfr_link_table.v:244, ``k >= pointer`` for   lip: the acknowledgements of a round in which every link
+link 4 read as 6                              owes one must leave in link order from the first one owed,
+                                              with the first owed on link 5
+mlfr_sync.v:13, the egress reset's second     every run: eg_valid, eg_sof and eg_eof low 0.5 ns after
+stage not reset                               rst_n falls
+============================================= ==========================================================
+
+The survivors that remain at the chip level follow.
+
+================================================= ======================================================
+Survivor                                          Why it stays
+================================================= ======================================================
+mlfr_spi.v:138, acknowledge_synced stuck at 1 in  Every second read loads the read buffer one spi_sclk
+the read buffer's load                            edge later, which the hand-off's margin of about 157 ns
+                                                  absorbs (control and periphery units, Timing budget).
+mlfr_sram_512x64.v:15, read enabled during writes The macro then writes through to its output, but the
+                                                  buffer manager registers a word the cycle after its
+                                                  read, before a write can reach the output.
+mlfr_egress.v:216, no speculative first word      The egress waits for the row before a cell's first
+                                                  word. Frames start a few cycles later, and a variant of
+                                                  the latency run with up to 31 one-byte fragments ahead
+                                                  of the completing one measured 14.94 cycles against 22.
+mlfr_buffer_manager.v:233, the cut inverted in    The reorder never issues a cut, so open_cut is always
+open_cut                                          low in the design. The mutant raises it for commands on
+                                                  the open fragment, where a join takes precedence and a
+                                                  free or discard drops the fragment anyway.
+mlfr_reorder.v:1239, the repair of a queued open  The repair changes a command only when a reference to
+reference stuck at 0 (and, in control logic,      an open fragment of two or more cells waits in the
+inverted)                                         command queue until that fragment closes. That needs
+                                                  the queue held for the length of the fragment, and a
+                                                  trial with four 50-cell frees ahead of it did not hold
+                                                  it long enough. No run builds it, and the repair's
+                                                  lines are among those not covered.
+mlfr_buffer_manager.v:167, ``!walk_splice_valid`` A walk starts only with no splice pending and its end
+stuck at 1                                        sets the splice as it clears the walk, so the two are
+                                                  never set together and the term is redundant.
+mlfr_reorder.v:550, command_a_open inverted       The open flag only steers the queue's repair above, so
+(control)                                         the mutant is seen only where that repair is.
+mlfr_egress.v:200, the port A write notice        It changes the egress only when port A writes the row
+compared inverted (control)                       of the cell that the egress holds, in the same cycles.
+                                                  Not analysed further, and no run is known to build it.
+mlfr_ingress_fifo.v:57, full stuck at 1 in the    The close entry follows only a FIFO overflow, which the
+close entry's write (control)                     pins cannot reach at the stated rates.
+mlfr_egress.v:588, the hold of a speculative word The hold is needed only when a speculative word
+stuck at 0 (control)                              returns before its row, which no run provokes; those
+                                                  lines are not covered.
+================================================= ======================================================
+
+Scan shift and four-state simulations
+-------------------------------------
+
+Two simulations check the test logic and the reset values of the outputs.
+They are run with make from the project's root and write under ``SIM_BUILD``
+(``build/sims`` by default). Each fails when a tool, an input file or its
+result line is missing, and each has a negative run that must see it fail.
+
+=========================== ==================================================================
+Target                      Run
+=========================== ==================================================================
+scan-shift                  shift through every chain of the core netlist ``SCAN_NETLIST``
+                            (``build/mlfr_core/final.v`` by default)
+scan-shift-selftest         the same check on edited copies of that netlist, which must be
+                            rejected
+four-state                  the chip's RTL in Icarus, with the inputs idle
+four-state-selftest         a copy of the RTL in which the eg_clk register keeps its value in
+                            reset
+four-state-gates            the same bench with the core netlist ``FOUR_STATE_NETLIST`` (by
+                            default ``SCAN_NETLIST``) inside the chip's RTL
+four-state-gates-selftest   that netlist with the reset of the eg_clk flop tied off
+=========================== ==================================================================
+
+Scan shift
+~~~~~~~~~~
+
+The chains are traced in the netlist and not taken from names. From each
+scan_in the check follows the net through buffers and inverters to the single
+SCD pin or lockup latch D pin that it reaches, continues from that cell's
+output, and must arrive at the scan_out of the same index. A fork, a loop, a
+chain that stops, a flop without a scan input, and a scan flop or lockup latch
+on no chain all fail the check. The chains must share the scan flops evenly,
+the first taking the odd one, and their lengths, lockup latch counts and last
+flops must match the stitch report (``SCAN_CHAIN_REPORT``, by default
+``build/mlfr_core/reports/scan_chains.txt``). A flop whose output reaches a
+RESET_B pin through logic is counted as a reset control flop.
+
+The netlist is then simulated with Verilator. The cell functions are read by
+Yosys from the kit's typical Liberty, the two clock gates are modelled by hand
+because the Liberty gives them as state tables, and the SRAMs are empty
+shells. Cells without outputs, such as fill, decap and antenna cells, are left
+out of the simulated copy. Flops start from random values. With test_mode and
+scan_en high, rst_n is held low for four clk cycles and released, and each
+chain then receives a 0110 prefix, one longest chain length of alternating
+bits and one of pseudo-random bits, 15,906 bits in all at 25 MHz. Each bit must
+appear on scan_out exactly the chain length later, since a lockup latch adds
+no cycle. Every reset control flop must take both 0 and 1 during the shift,
+and every net on a RESET_B pin must stay high throughout, which covers review
+finding R9.
+
+Four-state
+~~~~~~~~~~
+
+The bench keeps test_mode, scan_en and the data inputs low and spi_cs_n high,
+while clk, in_clk and spi_sclk run at 116.64, 50 and 25 MHz. rst_n is high at
+time 0 and falls at 20 ns, so that every asynchronous reset sees an edge. It
+stays low for 16 clk cycles and then rises. From 1 ns after rst_n falls until
+400 clk cycles after it rises, the outputs are sampled every nanosecond, and
+the first unknown value stops the run.
+
+======================== ==========================================================
+Output                   Rule
+======================== ==========================================================
+eg_clk, eg_valid,        0 or 1
+eg_sof, eg_eof, eg_err,
+irq_n
+core spi_miso and        0 or 1, taken at the core's ports behind the pads
+spi_miso_en
+spi_miso pin             high impedance, since spi_cs_n stays high
+scan_out                 0 or 1 on the RTL; not checked on the netlist, where it is
+                         the last flop of each chain and carries data outside test
+                         mode
+eg_data                  0 or 1 while eg_valid is high; unknown samples while
+                         eg_valid is low are counted and printed
+======================== ==========================================================
+
+The bench also counts the rising edges of clk_egress, eg_clk, clk_ingress and
+clk_spi after reset and fails if any falls short of its rate, so that a clock
+that never runs cannot pass for a quiet output. The RTL run uses the kit's
+cell, pad and SRAM models, the SRAMs with ``FUNCTIONAL``. The netlist run
+gives the flop outputs of a generated copy of the kit's cell models a delay of
+0.1 ns, because with zero-delay clock buffers a flop behind a deeper buffer
+would otherwise capture its neighbour's new value. Without the delay, the
+netlist with its clock tree gave one clk_egress edge fewer than the RTL.
+
+Results
+~~~~~~~
+
+The netlist for these runs was written by ``write_verilog`` from the placed
+and stitched core database, with 409,741 fill and decap cells added by
+``filler_placement`` to stand in for the final netlist. It was passed as
+``SCAN_NETLIST`` and ``FOUR_STATE_NETLIST``, and the stitch report was that of
+the same placement. The final netlist has not been run. Wall times are those
+of the make targets with three Verilator threads. The Icarus runs used Icarus
+Verilog 13.0.
+
+=========================== ======= ======== =======================================================
+Target                      Result  Wall (s) Figures
+=========================== ======= ======== =======================================================
+scan-shift                  pass    127      chain 0 of 7,951 flops with 2 lockup latches, chain 1
+                                             of 7,950 flops, no inversion; 7 reset control flops,
+                                             5,858 reset pin nets
+scan-shift-selftest         pass    173      see below
+four-state                  pass    2        3,561 samples; eg_data unknown in 3,397 of them, all
+                                             with eg_valid low
+four-state-selftest         pass    2        eg_clk unknown at 21 ns
+four-state-gates            pass    31       3,561 samples; eg_data unknown in 3,397 with eg_valid
+                                             low; scan_out unknown in none
+four-state-gates-selftest   pass    37       eg_clk unknown at 21 ns
+=========================== ======= ======== =======================================================
+
+scan-shift and four-state-gates also passed, in 128 s and 24 s, on a netlist
+written from the core database after clock tree synthesis, without fill cells,
+with the same chain lengths and reset control flops.
+
+The reset control flops found in the first netlist are listed below. In test mode
+each reset synchronizer passes rst_n and ignores its domain_reset input, and
+the run shows every reset pin held high while each of these flops takes both
+values.
+
+======================================== ===== ========
+Flop                                     Chain Position
+======================================== ===== ========
+egress_reset (EGRESS_RESET bit)          1     1,650
+ingress_reset (INGRESS_RESET bit)        1     1,675
+u_core_reset.release_n                   0     7,276
+u_egress_reset.release_n                 0     7,577
+u_ingress_fifo.u_read_reset.release_n    0     7,290
+u_ingress_reset.release_n                0     2,857
+u_spi.u_hold_reset.release_n             0     2,859
+======================================== ===== ========
+
+The scan selftest makes two copies of the netlist. In the first, the SCD pins
+of two flops a third and two thirds along chain 0 are swapped, and the trace
+fails with 2,650 scan flops on no chain. The second copy must trace cleanly
+and fail in simulation. It ties the scan enable of a flop in the middle of
+chain 1 low, drives the reset pin of a flop on chain 0 from the output of
+another chain 0 flop, and ties low the reset pin of the first reset control
+flop on chain 0. The run reported 5,248 wrong bits on chain 1, a reset pin net
+low during the shift, and two reset control flops that never took 1, each of
+which the selftest requires.
+
+Limits
+~~~~~~
+
+* The shift simulation is two-state and has no delays. It shows that the
+  chains are connected and that test mode holds every reset, not that the
+  shift meets timing, which is the shift mode of the sign-off timing. It shows
+  that the lockup latches add no cycle, not that they absorb skew.
+* The cell functions come from the Liberty and not from the kit's Verilog, and
+  the clock gate models are written by hand.
+* The reset pin monitor sees settled values only, and one pattern with fixed
+  seeds is shifted.
+* In Icarus Verilog 12.0 the kit's clock gate model passes no clock edge, so
+  the RTL egress domain stays in its reset state there. The edge counts make
+  such a run fail rather than pass.
+* eg_data is unknown while eg_valid is low, on the RTL and on the netlist,
+  because the egress queue is not reset. The interface manual does not state
+  what eg_data holds between bytes, so this is left open there.
+* The four-state runs send no ingress traffic and no SPI transaction.

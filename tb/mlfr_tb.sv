@@ -129,6 +129,13 @@ module mlfr_tb;
 
   always @(posedge clk) cycles++;
 
+  realtime clk_rise_times[$];
+
+  always @(posedge clk) begin
+    clk_rise_times.push_back($realtime);
+    if (clk_rise_times.size() > 16) void'(clk_rise_times.pop_front());
+  end
+
   realtime in_rise_times[$];
 
   always @(posedge in_clk) begin
@@ -188,6 +195,7 @@ module mlfr_tb;
   endfunction
 
   bit swallow;
+  int ack_log[$];
 
   function automatic void monitor_sample();
     if (egress_held && eg_valid) fail("eg_valid high while the egress is held in reset");
@@ -228,6 +236,7 @@ module mlfr_tb;
     if (eg_eof) begin
       current.err = eg_err;
       in_frame = 0;
+      if (current.bundle == ACK_BUNDLE) ack_log.push_back(current.data[0]);
       model.observe(current);
     end
   endfunction
@@ -262,8 +271,10 @@ module mlfr_tb;
     if (in_frame && frame_epoch != reset_epoch) abort_frame();
   endtask
 
+  // the egress is held by then, so a frame still open is closed at once rather than by the next eg_sof
   task automatic egress_reset_seen();
     reset_epoch++;
+    monitor_flush();
   endtask
 
   // ingress driver
@@ -497,6 +508,13 @@ module mlfr_tb;
     end
   endtask
 
+  // rst_n clears the egress outputs without waiting for a clock edge
+  always @(negedge rst_n) begin
+    #(0.5);
+    if (reset_release_time > 0 && (eg_valid !== 1'b0 || eg_sof !== 1'b0 || eg_eof !== 1'b0))
+      fail($sformatf("eg_valid, eg_sof, eg_eof read %b%b%b 0.5 ns after rst_n fell", eg_valid, eg_sof, eg_eof));
+  end
+
   // rst_n pulses, driven from module scope like every pin
   bit reset_request;
   real reset_low_ns;
@@ -604,7 +622,7 @@ module mlfr_tb;
       check_counters(ADDR_RUNT_FRAMES, 8, "counter");
       check_counters(ADDR_LINK_FRAGMENTS, n, "LINK_FRAGMENTS");
       check_counters(ADDR_LINK_ERRORS, model.counts_zero(ADDR_LINK_ERRORS, n) && n > 8 ? 8 : n, "LINK_ERRORS");
-      check_counters(ADDR_BUNDLE_FRAMES, bundle_count, "BUNDLE_FRAMES");
+      check_counters(ADDR_BUNDLE_FRAMES, BUNDLES, "BUNDLE_FRAMES");
       check_counters(ADDR_BUNDLE_DROPS, model.counts_zero(ADDR_BUNDLE_DROPS, bundle_count) && bundle_count > 8 ? 8 : bundle_count, "BUNDLE_DROPS");
       check_counters(ADDR_BUNDLE_TIMEOUTS, model.counts_zero(ADDR_BUNDLE_TIMEOUTS, bundle_count) && bundle_count > 8 ? 8 : bundle_count, "BUNDLE_TIMEOUTS");
     endtask
@@ -955,6 +973,24 @@ module mlfr_tb;
       reg_read(ADDR_FIFO_HIGH_WATER, value);
       $display("FIGURE fifo_high_water_bytes %0d", value);
       check_round_robin = 0;
+
+      // the second bundle's fragment arrives while the first bundle still drains
+      note("a drain of ten fragments in each bundle, followed at once by an in-order fragment of a bundle one bit away");
+      for (b = 0; b < BUNDLES; b++) sync_bundle(b, b);
+      drain();
+      for (int bit_index = 0; bit_index < 5; bit_index++)
+        for (int a = 0; a < BUNDLES; a++) begin
+          int other;
+          if (a & (1 << bit_index)) continue;
+          other = a | (1 << bit_index);
+          x = next_seq[a];
+          for (int d = 1; d <= 10; d++) send_single(a, seq_add(x, d), 1);
+          send_single(a, x, 1);
+          send_single(other, next_seq[other], 1);
+          next_seq[a] = seq_add(x, 11);
+          next_seq[other] = seq_add(next_seq[other], 1);
+        end
+      drain();
       final_checks(32, 32);
     endtask
 
@@ -1121,6 +1157,19 @@ module mlfr_tb;
         drain();
         x = seq_add(x, n);
       end
+
+      note("an open frame of 70 fragments dropped by the next B fragment, then a duplicate on another bundle");
+      model.advance($realtime);
+      foreach (next_seq[b]) if (!model.bundle_state[b].hunting) next_seq[b] = model.bundle_state[b].expected;
+      x = next_seq[3];
+      for (int d = 0; d < 70; d++) send_data(3, seq_add(x, d), d == 0, 0, 1);
+      send_single(3, seq_add(x, 70), 2);
+      send_single(4, seq_add(next_seq[4], -1), 1);
+      send_single(4, next_seq[4], 1);
+      next_seq[4] = seq_add(next_seq[4], 1);
+      next_seq[3] = seq_add(x, 71);
+      drain();
+      check_counters(ADDR_BUNDLE_DROPS + 3, 2, "BUNDLE_DROPS after a frame of 70 fragments was dropped");
       final_checks(8, 8);
     endtask
 
@@ -1395,9 +1444,25 @@ module mlfr_tb;
       if (value[0] != up) fail($sformatf("LINK_STATUS of link %0d reads %04x, UP expected %0d", l, value, up));
     endtask
 
+    // every link owed one, so round robin sends them in link order from the first one owed
+    task check_ack_order(int first);
+      string text;
+      text = "";
+      for (int i = 0; i < links; i++)
+        if (i >= ack_log.size() || ack_log[i] != (first + i) % links) begin
+          text = $sformatf("acknowledgement %0d went to link %0d, expected link %0d in a round from link %0d", i, i < ack_log.size() ? ack_log[i] : -1, (first + i) % links, first);
+          break;
+        end
+      if (text != "") fail(text);
+      if (ack_log.size() != links) fail($sformatf("%0d acknowledgements sent, expected %0d", ack_log.size(), links));
+    endtask
+
     // link integrity: adds, hellos, removes, rejects, unexpected types, hello timeout
     task test_lip();
       int x;
+      int values[$];
+      int running;
+      int starts[3] = '{5, 22, 40};
       int kinds[7] = '{2, 3, 5, 7, 0, 8, 200};
       realtime t_long;
       bring_up(12, 0, 6000, 5, CONTROL_ENABLE | CONTROL_LIP_ENABLE, 2);
@@ -1508,6 +1573,57 @@ module mlfr_tb;
       next_seq[2] = seq_add(next_seq[2], 1);
       drain();
       final_checks(24, 8);
+
+      note("every link owes an acknowledgement at once, behind a stored 901-byte frame");
+      bring_up(links, 0, 6000, 20, CONTROL_ENABLE | CONTROL_LIP_ENABLE, 2);
+      send_lip(0, MSG_ADD_LINK, mlfr_stimulus::next());
+      send_lip(1, MSG_ADD_LINK, mlfr_stimulus::next());
+      drain();
+      sync_bundle(0, 0);
+      drain();
+      x = next_seq[0];
+      send_data(1, seq_add(x, 1), 0, 1, 900);
+      send_data(0, x, 1, 0, 1);
+      next_seq[0] = seq_add(x, 2);
+      ack_log.delete();
+      for (int l = 0; l < links; l++) send_lip(l, l < 2 ? MSG_HELLO : MSG_ADD_LINK, mlfr_stimulus::next());
+      drain();
+      check_ack_order(0);
+
+      note("every link owes an acknowledgement at once during EGRESS_RESET, the first owed on link 5, 22 and 40");
+      foreach (starts[i]) begin
+        control(CONTROL_ENABLE | CONTROL_LIP_ENABLE | CONTROL_EGRESS_RESET);
+        egress_held = 1;
+        ack_log.delete();
+        for (int k = 0; k < links; k++) send_lip((starts[i] + links - k) % links, MSG_ADD_LINK, mlfr_stimulus::next());
+        release_hold = 1;
+        control(CONTROL_ENABLE | CONTROL_LIP_ENABLE);
+        drain();
+        check_ack_order(starts[i]);
+      end
+      check_counters(ADDR_RUNT_FRAMES, 8, "counter");
+      check_counters(ADDR_BUNDLE_FRAMES, BUNDLES, "BUNDLE_FRAMES");
+
+      // with LIP_ENABLE clear the hello scan stands still, so only the write can change UP
+      note("LINK_CONFIG with ENABLE clear takes every link down, and rst_n clears every link's state");
+      control(CONTROL_ENABLE);
+      values.delete();
+      for (int l = 0; l < links; l++) values.push_back(l / 2);
+      spi_write(ADDR_LINK_CONFIG, values);
+      spi_read(ADDR_LINK_STATUS, links, values);
+      running = 0;
+      foreach (values[l]) begin
+        if (values[l][1:0] != 0) fail($sformatf("LINK_STATUS of link %0d reads %04x after its ENABLE was cleared", l, values[l]));
+        if (values[l][15:8] != 0) running++;
+      end
+      if (running < links - 2) fail($sformatf("bench: only %0d hello timers have moved before rst_n", running));
+      chip_reset();
+      wait_until(reset_release_time + 200.0);
+      monitor_on = 1;
+      for (int base = ADDR_LINK_CONFIG; base <= ADDR_LINK_STATUS; base += 'h40) begin
+        spi_read(base, links, values);
+        foreach (values[l]) if (values[l] != 0) fail($sformatf("register %03x reads %04x after rst_n", base + l, values[l]));
+      end
     endtask
 
     // register map after reset
@@ -1775,6 +1891,85 @@ module mlfr_tb;
       while (ingress_busy) @(posedge in_clk);
     endtask
 
+    function int edges_between(realtime t_from, realtime t_to);
+      int n;
+      n = 0;
+      foreach (in_rise_times[i]) if (in_rise_times[i] > t_from && in_rise_times[i] <= t_to) n++;
+      return n;
+    endfunction
+
+    // a runt (one byte with in_sof and in_eof) goes on every in_clk edge from before the clearing
+    // write's last bit up to the third edge after it, and the callers read RUNT_FRAMES
+    task release_ingress(int link, output realtime t_clear, output real in_after, output real clk_after);
+      realtime t_first_runt;
+      realtime t_last_runt;
+      realtime t_fifth;
+      int b;
+      t_first_runt = -1;
+      t_last_runt = -1;
+      fork
+        control(CONTROL_ENABLE);
+        begin
+          byte_queue_t runt;
+          runt.push_back(link);
+          while (spi_cs_n || spi_edge_times.size() < 28) #(1);
+          forever begin
+            ingress_send(runt, 0, -1, 0);
+            if (t_first_runt < 0) t_first_runt = last_t_first;
+            t_last_runt = last_t_first;
+            if (spi_edge_times.size() == 32 && edges_between(spi_last_edge, t_last_runt) >= 3) break;
+          end
+        end
+      join
+      t_clear = spi_last_edge;
+      if (t_first_runt > t_clear || edges_between(t_clear, t_last_runt) != 3)
+        fail($sformatf("bench: runts from %0.1f to %0.1f ns do not cover the edges around the clearing write at %0.1f ns", t_first_runt, t_last_runt, t_clear));
+      in_after = -1;
+      foreach (in_rise_times[i]) if (in_rise_times[i] > t_clear && in_after < 0) in_after = in_rise_times[i] - t_clear;
+      clk_after = -1;
+      foreach (clk_rise_times[i]) if (clk_rise_times[i] > t_clear && clk_after < 0) clk_after = clk_rise_times[i] - t_clear;
+      t_fifth = t_clear + in_after + 4 * 2 * in_half_ns;
+
+      // the fourth edge idle, the frame's sof on the fifth
+      @(posedge in_clk);
+      #(in_hold_ns);
+      ingress_slot = $realtime;
+      b = model.link_state[link].bundle;
+      send_single(link, next_seq[b], 20);
+      next_seq[b] = seq_add(next_seq[b], 1);
+      if (last_t_first < t_fifth - 0.01 || last_t_first > t_fifth + 0.01)
+        fail($sformatf("bench: the frame after INGRESS_RESET starts %0.1f ns after the clearing write, not on the fifth edge", last_t_first - t_clear));
+    endtask
+
+    // one in_clk low phase is stretched to move in_clk against clk, and the clearing write is
+    // started so that its last bit comes the chosen time before an in_clk edge
+    task release_ingress_at(int link, real in_after, real clk_after);
+      realtime rise;
+      realtime t_earliest;
+      realtime t_base;
+      realtime t_clear;
+      real in_period;
+      real clk_period;
+      real stretch;
+      real in_measured;
+      real clk_measured;
+      @(posedge in_clk);
+      rise = $realtime;
+      in_period = 2 * in_half_ns;
+      clk_period = clk_rise_times[$] - clk_rise_times[$ - 1];
+      t_earliest = spi_rise_time + spi_gap_ns > rise ? spi_rise_time + spi_gap_ns : rise;
+      t_earliest += in_period + 63 * sclk_half_ns;
+      t_base = rise + in_period - in_after;
+      while (t_base < t_earliest) t_base += in_period;
+      stretch = clk_rise_times[$] - t_base - clk_after;
+      stretch -= clk_period * $floor(stretch / clk_period);
+      in_stretch_ns = stretch;
+      wait_until(t_base + stretch - 63 * sclk_half_ns);
+      release_ingress(link, t_clear, in_measured, clk_measured);
+      if (in_measured < in_after - 0.01 || in_measured > in_after + 0.01 || clk_measured < clk_after - 0.01 || clk_measured > clk_after + 0.01)
+        fail($sformatf("bench: in_clk and clk rise %0.3f and %0.3f ns after the clearing write, not %0.3f and %0.3f", in_measured, clk_measured, in_after, clk_after));
+    endtask
+
     // a long in-order frame cut by INGRESS_RESET: the bytes taken leave as an errored frame
     task ingress_reset_trial(int link, int length, int set_at_byte, real offset_ns);
       byte_queue_t frame;
@@ -1783,7 +1978,8 @@ module mlfr_tb;
       realtime t_clear;
       int taken;
       int b;
-      int fourth;
+      real in_after;
+      real clk_after;
       mlfr_frame partial;
       b = model.link_state[link].bundle;
       if (length == 0) length = (set_at_byte > 64 ? set_at_byte : 64) + 22;
@@ -1796,8 +1992,7 @@ module mlfr_tb;
           wait_until(t_first + (set_at_byte - 32 * 2) * 2 * in_half_ns + offset_ns);
           control(CONTROL_ENABLE | CONTROL_INGRESS_RESET);
           t_set = spi_last_edge;
-          control(CONTROL_ENABLE);
-          t_clear = spi_last_edge;
+          release_ingress(link + 1, t_clear, in_after, clk_after);
         end
       join
       taken = int'((t_set - t_first) / (2 * in_half_ns));
@@ -1825,18 +2020,13 @@ module mlfr_tb;
       model.bundle_state[b].expected = seq_add(next_seq[b], 1);
       model.bundle_state[b].hunting = 0;
       next_seq[b] = seq_add(next_seq[b], 1);
-
-      // the next frame's sof on the fourth in_clk edge after the clearing write
-      fourth = -1;
-      foreach (in_rise_times[i]) if (in_rise_times[i] > t_clear && fourth < 0) fourth = i;
-      wait_until(in_rise_times[fourth] + 2 * 2 * in_half_ns + in_hold_ns);
-      ingress_slot = $realtime;
-      b = model.link_state[link + 1].bundle;
-      send_single(link + 1, next_seq[b], 20);
-      if (last_t_first - t_clear > 4 * 2 * in_half_ns || last_t_first - t_clear < 3 * 2 * in_half_ns)
-        fail($sformatf("bench: the frame after INGRESS_RESET starts %0.1f ns after the clearing write", last_t_first - t_clear));
-      next_seq[b] = seq_add(next_seq[b], 1);
       drain();
+    endtask
+
+    task check_runts(int runts_before, string what);
+      int value;
+      reg_read(ADDR_RUNT_FRAMES, value);
+      if (value != runts_before) fail($sformatf("RUNT_FRAMES went from %0d to %0d: a runt sent up to the third in_clk edge after the clearing write was taken %s", runts_before, value, what));
     endtask
 
     task test_resets();
@@ -1846,6 +2036,7 @@ module mlfr_tb;
       realtime t_clear;
       realtime t_sof;
       int aborts_before;
+      int runts;
       bring_up(8, 9, 1000);
 
       note("rst_n in mid-traffic, at its minimum length");
@@ -1869,7 +2060,9 @@ module mlfr_tb;
       drain();
 
       note("INGRESS_RESET while a released frame is still arriving");
+      reg_read(ADDR_RUNT_FRAMES, runts);
       for (int i = 0; i < 3; i++) ingress_reset_trial(2 * i, 0, 60 + 10 * i, mlfr_stimulus::real_range(0.0, 20.0));
+      check_runts(runts, "in the three released frames");
       control(CONTROL_ENABLE | CONTROL_INGRESS_RESET);
       reg_read(ADDR_STATUS, value);
       if (value[2:0] != 3'b011) fail($sformatf("STATUS reads %04x during INGRESS_RESET", value));
@@ -1997,6 +2190,7 @@ module mlfr_tb;
       int value;
       int values[$];
       int pattern;
+      int runts;
       bring_up(8, 9, 1000);
 
       note("rst_n stepped across a FIFO write, from random traffic and clock phases");
@@ -2070,7 +2264,17 @@ module mlfr_tb;
       end
 
       note("INGRESS_RESET stepped across one in_clk cycle");
+      reg_read(ADDR_RUNT_FRAMES, runts);
       for (int trial = 0; trial < 8; trial++) ingress_reset_trial(2 * (trial % 4), 0, 64 + trial, trial * 2.5);
+      check_runts(runts, "in the 8 stepped trials");
+
+      note("INGRESS_RESET cleared at 8 in_clk phases and 4 clk phases against the write's last bit");
+      for (int point = 0; point < 32; point++) begin
+        control(CONTROL_ENABLE | CONTROL_INGRESS_RESET);
+        release_ingress_at(point % 8, 0.2 + (point % 8) * 2.5, 0.2 + (point / 8) * (period_ns - 0.4) / 3.0);
+        drain();
+      end
+      check_runts(runts, "at the 32 phases");
 
       note("EGRESS_RESET stepped across the egress clock");
       for (int trial = 0; trial < 4; trial++) begin
