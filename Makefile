@@ -9,6 +9,7 @@ include flow/mlfr_chip.mk
 -include model/model.mk
 include scripts/sim.mk
 include scripts/layout.mk
+include flow/views.mk
 
 .PHONY: ci check-lock check-function check-early pictures signoff signoff-core signoff-chip
 
@@ -19,8 +20,8 @@ check-lock:
 	signoff lock
 
 check-function:
-	signoff run signoff/mlfr_core.toml --only lock,design,bench
-	signoff run signoff/mlfr_chip.toml --only lock,design,bench
+	signoff run signoff/mlfr_core.toml --only lock,design,bench,coverage
+	signoff run signoff/mlfr_chip.toml --only lock,design,bench,coverage
 
 check-early: core-gpl chip-synth
 	signoff run signoff/mlfr_core.toml --early build/mlfr_core/gpl.odb
