@@ -3,9 +3,10 @@ Narcissus-MLFR chip
 
 mlfr_chip is the packaged part. It holds the hardened mlfr_core block, one
 kit I/O cell for each of the 39 signals, 12 supply pads, a bond pad on every
-pad, four corner cells and I/O fillers, and the chip power grid that joins the
-supply pads to the block. It has no logic of its own. The seal ring and fill
-are added to the GDS and are not built yet.
+pad, four corner cells and I/O fillers, an antenna diode on each of the 40
+nets between pads and block, and the chip power grid that joins the supply
+pads to the block. It has no logic of its own. The GDS adds the seal ring and
+fill.
 
 Top level
 ---------
@@ -59,13 +60,19 @@ core ring space                    60       two 20 um rings, 6 um gaps
 margin, each side                  380
 ================================== ======== =====================================
 
-The die edge is the block edge plus twice 380 um. With the planned block of
-2070 um the die is 2830 um square (8.01 mm2). The core flow's present outline
-of 2109.6 um gives 2869.6 um, and the flow was run at both sizes. Pads sit in
-16 slots a side at a pitch of 130 um, centred on the side. The centre of slot
-``s`` lies ``(s - 7.5) x 130`` um from the middle of the side, slots counted
-left to right and bottom to top. The first slot is 60 um in from the block's
-corner, and adjacent pads have 50 um of filler between them.
+The die edge is the block edge plus twice 380 um. The block outline is
+2472.48 um, so the die is 3232.48 um square (10.45 mm2). The I/O fillers come
+in whole microns, so each pad row moves in from the die edge by the fraction
+of a micron in half the die edge (0.24 um). That leaves whole microns between
+the corners and every slot, and the pad ring closes without a gap. The bond
+pads then start 70.24 um from the die edge, and the core ring space is
+59.76 um.
+
+Pads sit in 16 slots a side at a pitch of 130 um, centred on the side. The
+centre of slot ``s`` lies ``(s - 7.5) x 130`` um from the middle of the side,
+slots counted left to right and bottom to top. The first slot centre is
+261.24 um in from the block's corner, and adjacent pads have 50 um of filler
+between them.
 
 Pad and bond table
 ------------------
@@ -154,62 +161,95 @@ Each block pin faces the core-side pin of its pad, so that every pad net is a
 straight wire across the core ring. A pin lies on the edge of its pad's side,
 on Metal3 on the left and right edges and on Metal2 on the top and bottom
 edges, at the position below, measured from the block's lower left corner
-along the edge. The positions hold for a 2070 um block. For another outline
-each moves by half the change, since the slots are centred on the side. The
-core flow puts each pin on the routing track nearest its position. Input pad
-pins sit 25 nm off the pad centre, and the tri-state pad's ``c2p`` and
-``c2p_en`` 1.525 um either side of it.
+along the edge. flow/mlfr_core/pins.tcl holds the positions of the planned
+2070 um block and moves each by half the change of outline (201.24 um), since
+the slots are centred on the side, and puts the pin on the routing track
+nearest its position. Input pad pins sit 25 nm off the pad centre, and the
+tri-state pad's ``c2p`` and ``c2p_en`` 1.525 um either side of it.
 
 =========== ====== ====== =============
 Pin         Edge   Layer  Position (um)
 =========== ====== ====== =============
-in_data[0]  left   Metal3 59.975
-in_data[1]  left   Metal3 189.975
-in_data[2]  left   Metal3 319.975
-in_data[3]  left   Metal3 449.975
-in_clk      left   Metal3 709.975
-in_data[4]  left   Metal3 969.975
-in_data[5]  left   Metal3 1099.975
-in_data[6]  left   Metal3 1229.975
-in_data[7]  left   Metal3 1359.975
-in_err      left   Metal3 1619.975
-in_eof      left   Metal3 1749.975
-in_sof      left   Metal3 1879.975
-in_valid    left   Metal3 2009.975
-eg_data[0]  right  Metal3 60.000
-eg_data[1]  right  Metal3 190.000
-eg_data[2]  right  Metal3 320.000
-eg_data[3]  right  Metal3 450.000
-eg_clk      right  Metal3 710.000
-eg_data[4]  right  Metal3 970.000
-eg_data[5]  right  Metal3 1100.000
-eg_data[6]  right  Metal3 1230.000
-eg_data[7]  right  Metal3 1360.000
-eg_err      right  Metal3 1620.000
-eg_eof      right  Metal3 1750.000
-eg_sof      right  Metal3 1880.000
-eg_valid    right  Metal3 2010.000
-spi_cs_n    top    Metal2 189.975
-spi_sclk    top    Metal2 319.975
-spi_mosi    top    Metal2 449.975
-spi_miso    top    Metal2 708.475
-spi_miso_en top    Metal2 711.525
-irq_n       top    Metal2 840.000
-test_mode   top    Metal2 1099.975
-scan_en     top    Metal2 1229.975
-scan_in[0]  top    Metal2 1489.975
-scan_in[1]  top    Metal2 1619.975
-scan_out[0] top    Metal2 1750.000
-scan_out[1] top    Metal2 1880.000
-clk         bottom Metal2 59.975
-rst_n       bottom Metal2 319.975
+in_data[0]  left   Metal3 261.215
+in_data[1]  left   Metal3 391.215
+in_data[2]  left   Metal3 521.215
+in_data[3]  left   Metal3 651.215
+in_clk      left   Metal3 911.215
+in_data[4]  left   Metal3 1171.215
+in_data[5]  left   Metal3 1301.215
+in_data[6]  left   Metal3 1431.215
+in_data[7]  left   Metal3 1561.215
+in_err      left   Metal3 1821.215
+in_eof      left   Metal3 1951.215
+in_sof      left   Metal3 2081.215
+in_valid    left   Metal3 2211.215
+eg_data[0]  right  Metal3 261.240
+eg_data[1]  right  Metal3 391.240
+eg_data[2]  right  Metal3 521.240
+eg_data[3]  right  Metal3 651.240
+eg_clk      right  Metal3 911.240
+eg_data[4]  right  Metal3 1171.240
+eg_data[5]  right  Metal3 1301.240
+eg_data[6]  right  Metal3 1431.240
+eg_data[7]  right  Metal3 1561.240
+eg_err      right  Metal3 1821.240
+eg_eof      right  Metal3 1951.240
+eg_sof      right  Metal3 2081.240
+eg_valid    right  Metal3 2211.240
+spi_cs_n    top    Metal2 391.215
+spi_sclk    top    Metal2 521.215
+spi_mosi    top    Metal2 651.215
+spi_miso    top    Metal2 909.715
+spi_miso_en top    Metal2 912.765
+irq_n       top    Metal2 1041.240
+test_mode   top    Metal2 1301.215
+scan_en     top    Metal2 1431.215
+scan_in[0]  top    Metal2 1691.215
+scan_in[1]  top    Metal2 1821.215
+scan_out[0] top    Metal2 1951.240
+scan_out[1] top    Metal2 2081.240
+clk         bottom Metal2 261.215
+rst_n       bottom Metal2 521.215
 =========== ====== ====== =============
 
 The chip lays its signal tracks from the block's origin, at 0.48 um in x and
 0.42 um in y as the block does, so that these pins stay on chip tracks.
 chip-place checks that every block pin is on the edge of its pad's side and
-fails otherwise. It writes the offset of each pin from its pad to
+within one routing track (0.48 um) of its pad's pin along that edge, and fails
+otherwise. It writes the offset of each pin from its pad to
 build/mlfr_chip/reports/core_pins.rpt.
+
+Antenna diodes
+--------------
+
+OpenROAD's abstract of the block states no antenna areas, so a wire on a pad
+net can charge a gate inside the block, or a pad's input gate, beyond the
+kit's ratio while the router and check_antennas see nothing. chip-place puts
+an sg13g2_antennanp on every pad net: beside the block pin where the block
+takes an input (22 nets), and beside the pad pin where the block drives a pad
+(18 nets). A diode lies at least 2 um along the edge from its net, on the side
+away from a neighbouring net, so spi_miso's diode is left of its net and
+spi_miso_en's right of it.
+
+The diodes stand clear of the core ring, by the block in the 6 um between the
+block and the VSS ring, by the pads in the 7.76 um between the VDD ring and
+the pad row. Each stands on a row of its own, in x on the block's 0.48 um site
+grid, in y on a 3.78 um grid placed so that one row fits each band above and
+below the block (1.71 um off the block edge here). The chip's core area is
+that row grid inside the pad ring, from 320.48 to 2912.0 um in x and from
+321.59 to 2910.89 um in y, because the placement checks map every row from the
+core area. pdngen draws the ring around the block outline, so chip-pdn sets
+the core area to the outline while it builds the grid.
+
+The chip flow also gives the block's abstract the antenna areas of its pins.
+flow/mlfr_chip/core_antenna.py reads the block's database and writes
+build/mlfr_chip/mlfr_core.lef, a copy of ``CHIP_CORE_LEF`` in which each input
+carries the gate area of the cells that it drives inside the block
+(``ANTENNAGATEAREA``) and each output the diffusion area of its driver
+(``ANTENNADIFFAREA``). The chip layout and sign-off read that copy, so
+check_antennas at the top sees the block's gates. The pads' LEF states no
+antenna area, so neither the flow nor sign-off judges the nets into pad
+inputs, and the diodes beside the pads stand for that check.
 
 Ports and signal routing
 ------------------------
@@ -240,8 +280,10 @@ straps     TopMetal2    10        one VSS and one VDD per pad pitch (130 um), 90
                                   125 um above each left pad's lower edge, from ring
                                   side to ring side, joined to every block pin they
                                   cross by a TopVia2 array
-pad feeds  TopMetal1 or 60        from the pad's inner supply pin to its ring side,
+pad feeds  TopMetal1 or 28        from the pad's inner supply pin to its ring side,
            TopMetal2              TopVia2 cuts at 1.96 um pitch where the layer changes
+diode      Metal1       0.44, 0.6 from each antenna diode's rail to the middle of its
+feeds                             net's ring side, one cut a layer up to the ring
 ========== ============ ========= ======================================================
 
 VDD runs outside VSS so that both nets reach their pads on every side. A VDD
@@ -251,9 +293,18 @@ is not on, and drops to the VSS ring through TopVia2 cuts. pdngen can strap
 pads to a ring only across the whole pad row and only on TopMetal2 into a
 TopMetal1 ring side, which leaves out the top and bottom pads and crowds the
 left and right ones with a strap pair per pad and filler, so the flow draws
-the six feeds itself. The straps repeat at the pad pitch so that none of them
-meets a feed. The block joins the straps through a macro grid that holds
+the six feeds itself. A feed is 28 um wide, since the kit's Slt.c asks for
+slits in metal wider than 30 um. The straps repeat at the pad pitch so that
+none of them meets a feed. The block joins the straps through a macro grid that holds
 only ``add_pdn_connect`` from TopMetal1 to TopMetal2.
+
+Each antenna diode's VDD and VSS rails run on Metal1 to the middle of their
+net's ring side and climb there through single cuts with 1 um landing pads,
+which meet the layers' minimum area (a 2 um TopMetal1 pad where the ring side
+is TopMetal2). On the left and right the rails simply extend. Above and below
+the block the rails run along the ring, so the diode is turned with the rail of
+the nearer ring side towards it. That rail rises from the cell's middle, and
+the other one from 1.2 um past the cell's end, away from the pad net.
 
 The technology LEF lacks the kit's TM2.bR rule, which keeps 5 um between
 TopMetal2 lines where one is wider than 5 um and both run side by side for
@@ -265,8 +316,8 @@ TopMetal2 shape, cells counted by their pin shapes, and fails the stage on a
 miss or where two nets touch. It was seen to fail on the routed database with
 a 10 um VSS line added 3 um from the ring's inner edge over 200 um, and with
 the same line on VDD across the VSS ring.
-chip-pdn also runs check_power_grid on VDD and VSS and fails when a shape is
-not connected.
+chip-pdn also runs check_power_grid on VDD and VSS and fails when a shape or
+a cell's supply pin is not connected.
 
 The chip's share of the static drop is 1% of the supply (12 mV at 1.2 V). It
 has not been analysed yet, since that needs the block's power.
@@ -298,6 +349,20 @@ and clk_egress_fwd follows it through the pad. Every input is driven by
 sg13g2_buf_4 and every output carries 10 pF. The output pads' Liberty limits
 (2.1 to 9.7 pF) lie below that load, so their ``pad`` pins are listed under
 ``[[timing.macro_pin]]`` and held to their delay tables' range.
+
+That range does not cover spi_miso. The kit's tri-state and bidirectional
+pads (4, 16 and 30 mA) tabulate their delay up to 10 pF, and their ``pad``
+pin has a capacitance of its own (0.235 to 0.249 pF for sg13g2_IOPadTriOut16mA
+over the three corners). The pin is ``INOUT`` in the pads' LEF, so the timer
+counts it as a load of its own net and adds it to the 10 pF of the board,
+which gives 10.25 pF at the slow corner. A port load below 10 pF would keep the
+total in range but fails the sign-off load check (9749.5 fF against at least
+10000 fF), and a ``set_max_capacitance`` on the port changes nothing, since a
+listed pin is held to its tables. The push-pull sg13g2_IOPadOut16mA tabulates
+up to 15 pF and has no pad-pin capacitance. With it in place of the tri-state
+pad the electrical check passed at every corner and mode. The pad cannot
+release the bus though, so the change is a change of the specification (the
+block's ``spi_miso_en``) and is not made yet.
 
 ====== ======== ====== ====== ==============================================
 Mode   Against  Max ns Min ns Ports
@@ -342,62 +407,161 @@ own crossings check proves its reset synchronizers. The data inputs are timed
 against their own clocks, so they are synchronous at this level.
 
 For the drop analysis, ``power.sources`` puts a feed point on each core supply
-pad, where its feed leaves the pad's inner supply pin. The points are for the
-2830 um die and move with the block outline.
+pad, in the middle of its feed where it leaves the pad's inner supply pin. The
+points are for the 3232.48 um die and move with the block outline.
+
+================== ===== ========= =========== ===========
+Pad                Net   Layer     x um        y um
+================== ===== ========= =========== ===========
+u_pad_vdd_left     VDD   TopMetal2 289.24      2071.24
+u_pad_vdd_top      VDD   TopMetal2 1551.24     2943.24
+u_pad_vdd_bottom   VDD   TopMetal2 1681.24     289.24
+u_pad_vss_left     VSS   TopMetal2 309.24      1421.24
+u_pad_vss_right    VSS   TopMetal2 2923.24     2071.24
+u_pad_vss_top      VSS   TopMetal1 1941.24     2923.24
+================== ===== ========= =========== ===========
+
+GDS
+---
+
+chip-gds streams final.def with the flow's KLayout script and merges the
+layouts of the pads, bond pads and standard cells (the antenna diodes) with the
+block's GDS, which carries its SRAMs. Without build/mlfr_core/final.gds the
+cell ``mlfr_core`` stays empty, and the target says so. The kit's sealring.py
+draws the seal ring on the die edge, 25 to 36.4 um in. The kit's filler.py
+fills Metal1 to TopMetal2 inside the seal ring (``-rd no_activ``), because its
+Activ and GatPoly step flattens the whole die. flow/mlfr_chip/fill.py fills
+Activ and GatPoly in tiles of 2 by 2 cells of 5 um, one Activ square of 3.6 um
+and three GatPoly squares of 4.1 um, 1.15 um from Activ and 0.9 um from each
+other. The tiles go inside the seal ring and outside every cell's outline (the
+block's too) with 1.5 um of margin, because sign-off allows no device layer
+over a cell.
+
+The kit's density rules ask for at least 35% Activ and 15% GatPoly over the
+die, and 25% Activ in every window of 800 by 800 um. Outside the block the pads
+bring most of the Activ and the fill most of the GatPoly, so that the margin
+alone reaches 35.3% Activ and 15.2% GatPoly. The block covers 58.5% of the die.
+Its cells after the clock tree (the kit's GDS of each cell and SRAM) hold about
+24% Activ and 10% GatPoly of its outline, before the fill cells of its rows,
+and its flow fills the metals only. Its rows have 2.58 mm2 left for fill
+cells. sg13g2_fill_2 holds 17% Activ and 13% GatPoly of its area, which would
+give the block about 32% and 15% and the die about 33% Activ, short of 35%.
+sg13g2_decap_8 holds 38% and 30%, which would give the block about 40% and
+23% and the die about 38% and 19%. These are estimates from cell areas, for
+the block's flow to settle.
+
+A DEF that KLayout streams from another folder than the flow's loses its vias
+with warnings only, because the technology file finds its LEFs relative to the
+DEF. flow/mlfr_chip/check_gds.py therefore compares the vias placed in the
+GDS's top cell with the via placements of final.def, and fails on a
+difference, on a cell without a layout (the empty block aside), on a missing
+seal ring and on a missing fill layer. It writes build/mlfr_chip/reports/gds.rpt.
 
 Flow
 ----
 
 flow/mlfr_chip.mk drives one script a stage, each reading the checkpoint of
 the stage before. OpenROAD runs on 4 threads, and a stage that runs past an
-hour fails.
+hour fails. The block's views are ``CHIP_CORE_LEF`` (by default
+build/mlfr_core/views/mlfr_core.lef), ``CHIP_CORE_ODB`` (build/mlfr_core/final.odb)
+and ``CHIP_CORE_GDS`` (build/mlfr_core/final.gds). They are prerequisites of
+the chip's targets, so make brings the block up to date first.
 
 ============== ======================= ========================= =================================
 Target         Script                  Checkpoint                Work
 ============== ======================= ========================= =================================
 chip-synth     synth.tcl               synth.v                   pads and the block, mlfr_core as a
                                                                  black box from its RTL
+               core_antenna.py         mlfr_core.lef             the block's abstract with the
+                                                                 antenna areas of its pins
 chip-floorplan floorplan.tcl           1_floorplan.odb           die, tracks, pads by slot, corners,
                                                                  fillers, bond pads, port pins
-chip-place     place.tcl               2_place.odb               block on the core area, pin sides
+chip-place     place.tcl               2_place.odb               block on the core area, pin sides,
+                                                                 antenna diodes and their rows
 chip-pdn       pdn.tcl                 3_pdn.odb                 ring, straps, block connection,
-                                                                 pad feeds, TopMetal2 spacing
+                                                                 pad and diode feeds, TopMetal2
+                                                                 spacing
 chip-route     route.tcl               4_route.odb, 4_route.def  pad nets on Metal2 to Metal5,
                                                                  stops on a routing violation
+chip-final     final.tcl               final.odb, final.def,     placement, antenna and grid checks,
+                                       final.v, final.spef       netlists, one extraction
+chip-gds       fill.py, check_gds.py   final.gds                 stream, seal ring, fill, via check
 ============== ======================= ========================= =================================
 
 Scripts are under flow/mlfr_chip/ and checkpoints and reports under
-build/mlfr_chip/. ``CHIP_CORE_LEF`` names the block's abstract, by default
-build/mlfr_core/mlfr_core.lef.
+build/mlfr_chip/. final.spef comes from the platform's extraction rules alone,
+since sign-off extracts each corner afresh. ``make chip-abstract`` writes
+build/mlfr_chip/abstract/mlfr_core.lef from a copy of
+build/mlfr_core/place.odb, which lets the chip run before the block's views
+exist. It takes the database as it stands and never starts the block's flow.
 
 Runs
 ----
 
-The core flow had not written its abstract yet, so the runs below used an
-interim abstract of mlfr_core with the planned 2070 um outline, the pins of
-the table above and TopMetal1 supply straps 5 um wide at a pitch of 37.8 um.
-The figures come from ``make chip-route CHIP_CORE_LEF=<interim abstract>``
-from a clean build directory, with the real rtl/mlfr_core.v read as the black
-box. The five stages took 4.6 s together.
+The block's views and GDS were not written yet, so the runs below used an
+abstract of the block after its clock tree (``make chip-abstract`` on a copy
+of build/mlfr_core/cts.odb, with its real outline of 2472.48 um, its pins and
+its TopMetal1 straps, the same as from its placed database), and the antenna
+areas of its pins came from that database. The figures come from ``make
+chip-gds`` from a clean build directory with ``CHIP_CORE_LEF`` and
+``CHIP_CORE_ODB`` set to copies of that abstract and database, and they are
+estimates until the block's final views are read.
 
 ======================= ==========================================================
 Figure                  Result
 ======================= ==========================================================
-die                     2830 x 2830 um, block at 380 um from each edge
-cells                   52 in the netlist (51 pads and the block), 211 placed with
-                        4 corners, 104 fillers and 51 bond pads
-block pins against pads every pin on its pad's edge, worst offset 0.215 um
-power grid              VDD and VSS connected, 6 pad feeds, 16 VSS and 15 VDD straps
-TopMetal2 spacing       17,993 facing pairs of 993 shapes measured, no miss
-routing                 40 nets, 2,469 um (867 on Metal2, 1,602 on Metal3),
-                        23 vias, no violation after the first pass
-run time                synth 0.1 s, floorplan 0.2 s, place 0.2 s, pdn 1.1 s,
-                        route 3.7 s, each stage run alone
+die                     3232.48 x 3232.48 um, block at 380 um from each edge,
+                        pad rows at 140.24 um, each pad ring side closed
+cells                   52 in the netlist (51 pads and the block), 291 placed with
+                        40 antenna diodes, 4 corners, 144 fillers and 51 bond pads
+block pins against pads every pin on its pad's edge, worst offset 0.205 um
+power grid              VDD and VSS connected, 6 pad feeds, 80 diode rail feeds,
+                        17 VSS and 17 VDD straps
+TopMetal2 spacing       22,980 facing pairs of 1,196 shapes measured, no miss,
+                        at chip-pdn and chip-route
+routing                 40 nets, 2,600 um (1,027 on Metal2, 1,572 on Metal3),
+                        106 vias, no violation
+final checks            check_placement clean, check_antennas 0 nets, both
+                        grids connected
+GDS                     2,396 vias as in the DEF, seal ring, fill on Activ,
+                        GatPoly and Metal1 to TopMetal2, mlfr_core empty
+DRC, kit deck           main and extra rules without density, block empty, 18
+                        minutes: markers only where the platform's bond pad
+                        meets the kit's I/O cell (Pad.fR, Pad.d1R, and Pad.kR
+                        inside the bond pad) and 12 metal1_pin_Offgrid inside
+                        the kit's clamp cells
+run time                synth 0.3 s, antenna LEF 1.8 s, floorplan 0.5 s, place
+                        0.4 s, pdn 1.7 s, route 6.6 s, final 0.9 s, gds 18.4 s
 ======================= ==========================================================
 
-The same run with ``CHIP_CORE_UM=2109.6`` and an abstract of that size gave a
-die of 2869.6 um, a worst pin offset of 0.395 um, no TopMetal2 spacing miss
-and no routing violation.
+A stand-in block GDS, streamed from the block's database after the clock tree
+(placed cells and SRAMs, no routing and no fill cells), went through the same
+GDS steps in 6.9 minutes, 6.6 of them in the kit's metal filler. The die then
+held 28.0% Activ and 12.1% GatPoly, against 35% and 15% (see GDS). The kit's
+SRAM layouts hold empty BITKIT cells, which the stream and check_gds.py allow.
+
+The kit's DRC ran as run_drc.py with ``--no_density`` and ``--mp=4`` on
+final.gds. Its first run found Slt.c on the six pad feeds, then 60 um wide,
+which are now 28 um.
+
+On that layout, with stand-in Liberty views of the block, sign-off's
+placement, macros, grid, routing and antenna checks passed (``signoff run
+signoff/mlfr_chip.toml -D core_views=... --only
+placement,macros,grid,routing,antenna,electrical``). The electrical check
+failed on spi_miso alone (10,250 fF at the slow corner against 10,000 fF, see
+Timing constraints). The same run on a copy of the netlist with
+sg13g2_IOPadOut16mA for spi_miso passed. ``signoff run --early`` on synth.v
+passed lock, sdc, constrained and exceptions. The slack check, which rests
+on the stand-in views of an earlier block, missed hold from spi_mosi and to
+the egress outputs. Sign-off's drc on the GDS with the empty block, given an
+empty placeholder for the block's GDS (3 minutes), counted the density rules AFil.g, AFil.g2 and
+GFil.g, which wait for the block's layout, and fill markers against the
+block's LEF pins (M3Fil.c, TM1Fil.c), where the block's GDS will stand. It
+noted the Pad.fR markers and counted nothing else. The stricter copy of the
+kit's antenna deck, which does not count a driver that only a higher metal
+joins, found nothing on that GDS (1.5 minutes), with or without the antenna
+diodes, so the top's own wires into the pads' inputs are safe, and the
+diodes beside the block's inputs wait for its layout to be judged.
 
 Each check that the flow adds was seen to stop its stage once on a bad input.
 
@@ -406,14 +570,21 @@ Check               Bad input                             Stop
 =================== ===================================== =========================================
 block outline       2070 um abstract, CHIP_CORE_UM=2100   FLW-0001 in chip-floorplan
 pin sides           in_data[0] moved to the right edge    FLW-0013 in chip-place
+pin offset          spi_miso on sg13g2_IOPadOut16mA,      FLW-0015 in chip-place, 1.640 um
+                    whose c2p sits at the pad centre
+diode rows          core ring gap taken as 4 um           FLW-0016 in chip-place
+diode feeds         feeds of antenna_clk left out         PSM-0069 in chip-pdn, antenna_clk/VDD
 TopMetal2 spacing   VSS line 3 um from the ring           FLW-0031, one miss
 TopMetal2 spacing   VDD line across the VSS ring          FLW-0031, one short
 routing violations  route report with two markers         FLW-0040
+antennas            in_data[0] at 0.001 um2 of gate, its  FLW-0060 in chip-final, one net
+                    diode disconnected
+GDS vias            final.def streamed from another       check_gds, 1,186 vias against 2,396
+                    folder
+GDS fill            GDS before the fill steps             check_gds, no fill on 9 layers
 =================== ===================================== =========================================
 
-The chip's constraints pass ``signoff run --early`` on the chip netlist
-(lock, sdc, constrained and exceptions), without the block's Liberty, which
-is not written yet. Not yet run: the chip on the real block (its outline is
-2449.44 um, not the interim 2070 um), the drop and current density of the
-chip grid, antenna checks on the pad nets, timing with the block's views, the
-GDS with seal ring and fill, DRC, LVS and the sign-off of mlfr_chip.
+Not yet run: the chip on the block's final views and GDS, and with them
+timing with the block's Liberty, power, the drop and current density of the
+chip grid, the stricter antenna deck and DRC over the block's layout, LVS and
+the whole sign-off of mlfr_chip.

@@ -1,9 +1,14 @@
 include = "signoff/mlfr_chip.limits.toml"
 design = "design.json"
 
+# the block's Liberty views, which -D core_views=FOLDER can point at interim ones; its abstract is the chip flow's
+# copy with the pins' antenna areas
+[vars]
+core_views = "build/mlfr_core/views"
+
 [files]
 synth = "build/mlfr_chip/synth.v"
-odb = "build/mlfr_chip/4_route.odb"
+odb = "build/mlfr_chip/final.odb"
 gds = "build/mlfr_chip/final.gds"
 
 # the pads' views at each locked corner
@@ -29,9 +34,9 @@ sdc = ["constraints/mlfr_chip.shift.sdc"]
 
 [[macro]]
 name = "mlfr_core"
-lef = "build/mlfr_core/mlfr_core.lef"
+lef = "build/mlfr_chip/mlfr_core.lef"
 gds = "build/mlfr_core/final.gds"
-lib = { slow = "build/mlfr_core/mlfr_core_slow.lib", typical = "build/mlfr_core/mlfr_core_typ.lib", fast = "build/mlfr_core/mlfr_core_fast.lib" }
+lib = { slow = "$core_views/mlfr_core_slow.lib", typical = "$core_views/mlfr_core_typical.lib", fast = "$core_views/mlfr_core_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -76,7 +81,7 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test pins, held by case analysis in each mode"
 
-# each core supply pad where its feed leaves its inner supply pin, for a die of 2830 um
+# each core supply pad where its feed leaves its inner supply pin, for the die of 3232.48 um
 [power]
-sources.VDD = [["TopMetal2", 289.0, 1870.0], ["TopMetal2", 1350.0, 2541.0], ["TopMetal2", 1480.0, 289.0]]
-sources.VSS = [["TopMetal2", 309.0, 1220.0], ["TopMetal2", 2521.0, 1870.0], ["TopMetal1", 1740.0, 2521.0]]
+sources.VDD = [["TopMetal2", 289.24, 2071.24], ["TopMetal2", 1551.24, 2943.24], ["TopMetal2", 1681.24, 289.24]]
+sources.VSS = [["TopMetal2", 309.24, 1421.24], ["TopMetal2", 2923.24, 2071.24], ["TopMetal1", 1941.24, 2923.24]]

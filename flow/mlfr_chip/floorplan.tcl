@@ -5,7 +5,7 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
-read_lef $::env(CHIP_CORE_LEF)
+read_lef $build/mlfr_core.lef
 
 read_verilog $build/synth.v
 link_design mlfr_chip
@@ -16,9 +16,13 @@ set seal_offset 70.0
 set bond_size 70.0
 set pad_depth 180.0
 set ring_space 60.0
-set pad_offset [expr {$seal_offset + $bond_size}]
-set core_margin [expr {$pad_offset + $pad_depth + $ring_space}]
+set core_margin [expr {$seal_offset + $bond_size + $pad_depth + $ring_space}]
 set die_size [expr {$core_size + 2 * $core_margin}]
+
+# the I/O fillers come in whole microns, so each pad row moves in by the fraction of a micron in half the die
+# edge, which leaves whole microns between the corners and every pad slot
+set row_trim [expr {round(fmod($die_size / 2, 1.0) / 0.005) * 0.005}]
+set pad_offset [expr {$seal_offset + $bond_size + $row_trim}]
 
 set block_master [[ord::get_db] findMaster mlfr_core]
 set block_width [ord::dbu_to_microns [$block_master getWidth]]
@@ -133,7 +137,7 @@ set south {
 foreach {row pads} [list IO_WEST $west IO_EAST $east IO_NORTH $north IO_SOUTH $south] {
   foreach {slot name} $pads {
     set centre [expr {$die_size / 2 + ($slot - ($slot_count - 1) / 2.0) * $pad_pitch}]
-    place_pad -row $row -location [expr {round($centre - $pad_width / 2)}] $name
+    place_pad -row $row -location [format %.3f [expr {$centre - $pad_width / 2}]] $name
   }
 }
 

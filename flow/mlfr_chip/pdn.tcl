@@ -10,8 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core ring and straps
 # VDD runs outside VSS. The core straps repeat at the pad pitch, in the gaps between the pad feeds below, so that
-# every strap reaches the ring on both sides.
-set core [$block getCoreArea]
+# every strap reaches the ring on both sides. pdngen draws the ring around the core area, so that is the block
+# outline while the grid is built, and the chip's row area again after it.
+set chip_core [$block getCoreArea]
+set outline [[$block findInst u_core] getBBox]
+set core [odb::new_Rect [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+$block setCoreArea $core
 set west_pads {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && [[$inst getBBox] xMax] < [$core xMin]} {
@@ -37,8 +41,36 @@ add_pdn_connect -grid block -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+proc edge_side {box core} {
+  if {[$box xMax] <= [$core xMin]} {
+    return west
+  } elseif {[$box xMin] >= [$core xMax]} {
+    return east
+  } elseif {[$box yMin] >= [$core yMax]} {
+    return north
+  }
+  return south
+}
+
+# the ring side of a net that faces one edge of the block, TopMetal1 on the left and right, TopMetal2 above and below
+proc ring_side {net side core} {
+  set layer [expr {$side eq "west" || $side eq "east" ? "TopMetal1" : "TopMetal2"}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set facing [dict get {west {[$box xMax] < [$core xMin]} east {[$box xMin] > [$core xMax]} south {[$box yMax] < [$core yMin]} north {[$box yMin] > [$core yMax]}} $side]
+      if {[expr $facing]} {
+        return $box
+      }
+    }
+  }
+  return ""
+}
+
 # pad feeds
-# pdngen reaches pads only across the whole pad ring, so each supply pad gets a feed of its own, 60 um wide, from
+# pdngen reaches pads only across the whole pad ring, so each supply pad gets a feed of its own, 28 um wide, from
 # its inner supply pin into its net's ring side. A VDD feed starts on the pad's TopMetal2 vdd pin and a VSS feed on
 # its TopMetal1 vss bus. A VSS feed crosses the VDD ring, so it runs on the layer that the ring side is not on.
 proc add_cuts {swire feed target} {
@@ -56,7 +88,8 @@ proc add_cuts {swire feed target} {
   }
 }
 
-set feed_margin [ord::microns_to_dbu 10.0]
+# the kit's Slt.c asks for slits in metal wider than 30 um, so a feed stays below that
+set feed_margin [ord::microns_to_dbu 26.0]
 set feeds 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -71,15 +104,7 @@ foreach inst [$block getInsts] {
   }
   set net [$block findNet $net_name]
   set pad [$inst getBBox]
-  if {[$pad xMax] <= [$core xMin]} {
-    set side west
-  } elseif {[$pad xMin] >= [$core xMax]} {
-    set side east
-  } elseif {[$pad yMax] <= [$core yMin]} {
-    set side south
-  } else {
-    set side north
-  }
+  set side [edge_side $pad $core]
   set ring_layer [expr {$side eq "west" || $side eq "east" ? "TopMetal1" : "TopMetal2"}]
   set feed_layer [expr {$net_name eq "VDD" ? "TopMetal2" : ($ring_layer eq "TopMetal1" ? "TopMetal2" : "TopMetal1")}]
 
@@ -96,19 +121,7 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # the ring side that faces the pad
-  set ring ""
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne $ring_layer} {
-        continue
-      }
-      set facing [dict get {west {[$box xMax] < [$core xMin]} east {[$box xMin] > [$core xMax]} south {[$box yMax] < [$core yMin]} north {[$box yMin] > [$core yMax]}} $side]
-      if {[expr $facing]} {
-        set ring $box
-      }
-    }
-  }
+  set ring [ring_side $net $side $core]
   if {$pin eq "" || $ring eq ""} {
     utl::error FLW 20 "[$inst getName] has no $pin_layer pin or no $ring_layer ring side to feed"
   }
@@ -131,6 +144,74 @@ foreach inst [$block getInsts] {
   incr feeds
 }
 utl::info FLW 21 "$feeds supply pads fed into the core ring"
+
+# antenna diode supplies
+# Each diode rail runs on Metal1 to the middle of its net's ring side and climbs there through single cuts with
+# 1 um landing pads, which meet the layers' minimum area. Above and below the block, where the rails run along the
+# ring, the rail facing the ring rises from the cell's middle, and the other one from 1.2 um past the cell's end
+# away from the pad net, so that neither crosses the other.
+proc via_stack {swire x y top_layer} {
+  set tech [ord::get_db_tech]
+  set pad [ord::microns_to_dbu 0.5]
+  foreach via {Via1_XX Via2_XX Via3_XX Via4_XX TopVia1EWNS TopVia2EWNS} upper {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    odb::dbSBox_create $swire [$tech findVia $via] $x $y STRIPE
+    if {$upper eq $top_layer} {
+      return
+    }
+    set size [expr {$upper eq "TopMetal1" ? 2 * $pad : $pad}]
+    odb::dbSBox_create $swire [$tech findLayer $upper] [expr {$x - $size}] [expr {$y - $size}] [expr {$x + $size}] [expr {$y + $size}] STRIPE
+  }
+}
+
+set metal1 [$tech findLayer Metal1]
+set rise_width [ord::microns_to_dbu 0.6]
+set rise_offset [ord::microns_to_dbu 1.2]
+set diode_feeds 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+    continue
+  }
+  set cell [$inst getBBox]
+  set side [edge_side $cell $core]
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[[$iterm getInst] getName] eq "u_core"} {
+      set pin [$iterm getBBox]
+    }
+  }
+  set away [expr {([$cell xMin] + [$cell xMax]) > ([$pin xMin] + [$pin xMax]) ? 1 : -1}]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set ring [ring_side $net $side $core]
+    if {$ring eq ""} {
+      utl::error FLW 23 "[$inst getName] has no $net_name ring side to join"
+    }
+    lassign [lindex [[$inst findITerm $net_name] getGeometries] 0] layer rail
+    set swire [odb::dbSWire_create $net ROUTED]
+    set rail_y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+    if {$side eq "west" || $side eq "east"} {
+      set ring_x [expr {([$ring xMin] + [$ring xMax]) / 2}]
+      odb::dbSBox_create $swire $metal1 [expr {min([$rail xMin], $ring_x - $rise_width)}] [$rail yMin] \
+        [expr {max([$rail xMax], $ring_x + $rise_width)}] [$rail yMax] STRIPE
+      via_stack $swire $ring_x $rail_y TopMetal1
+    } else {
+      set ring_y [expr {([$ring yMin] + [$ring yMax]) / 2}]
+      set middle [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      if {abs($rail_y - $ring_y) < abs($middle - $ring_y)} {
+        set rise_x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      } else {
+        set rise_x [expr {$away > 0 ? [$cell xMax] + $rise_offset : [$cell xMin] - $rise_offset}]
+        odb::dbSBox_create $swire $metal1 [expr {min([$rail xMin], $rise_x - $rise_width / 2)}] [$rail yMin] \
+          [expr {max([$rail xMax], $rise_x + $rise_width / 2)}] [$rail yMax] STRIPE
+      }
+      odb::dbSBox_create $swire $metal1 [expr {$rise_x - $rise_width / 2}] [expr {min($rail_y, $ring_y) - $rise_width / 2}] \
+        [expr {$rise_x + $rise_width / 2}] [expr {max($rail_y, $ring_y) + $rise_width / 2}] STRIPE
+      via_stack $swire $rise_x $ring_y TopMetal2
+    }
+    incr diode_feeds
+  }
+}
+utl::info FLW 24 "$diode_feeds antenna diode rails joined to the core ring"
+$block setCoreArea $chip_core
 
 check_tm2_spacing $build/reports/tm2_spacing.rpt
 foreach net {VDD VSS} {
