@@ -156,9 +156,10 @@ logic.
 =============================== ====== ============================================
 Macro                           Orient Place
 =============================== ====== ============================================
-RM_IHPSG13_2P_512x32_c2_bm_bist R0     40 um left of the column, centred on the
+RM_IHPSG13_2P_512x32_c2_bm_bist R0     200 um left of the column, centred on the
 (descriptors)                          back gap between the second and third pairs,
-                                       so that no channel mouth is covered; pins
+                                       so that no channel mouth is covered and the
+                                       write bus can rise beside the column; pins
                                        down to the buffer manager
 RM_IHPSG13_1P_64x64_c2_bm_bist  R0     40 um from the left edge, under a band of
 (bundle state)                         100 um kept for SPI and registers by their
@@ -175,23 +176,16 @@ grid, in another orientation or overlapping another.
 Pins
 ~~~~
 
-Pins follow the pads. Each group is a row at a pitch of 100 um, on Metal3 on
-the left and right edges and on Metal2 on the top and bottom, 0.3 um wide and
-2 um deep.
-
-=============================== ====== ============================================
-Ports                           Edge   Place
-=============================== ====== ============================================
-in_clk, in_data, in_valid,      left   centred 35% up the edge, by the ingress
-in_sof, in_eof, in_err                 FIFO; in_clk in the middle of its data
-eg_clk, eg_data, eg_valid,      right  centred on the edge, by the output stage;
-eg_sof, eg_eof, eg_err                 eg_clk in the middle of its data
-spi_cs_n, spi_sclk, spi_mosi,   top    centred 22% along the edge
-spi_miso, spi_miso_en, irq_n
-test_mode, scan_en, scan_in,    top    centred 48% along the edge
-scan_out
-clk, rst_n                      bottom at the left corner, where the clock pad is
-=============================== ====== ============================================
+Each signal pin faces the core-side pin of its pad, so that every pad net is
+a straight wire across the chip's core ring. ``pins.tcl`` holds the position
+of every pin along its edge for the planned 2070 um block, as the chip
+integration document gives it in its table of block pins, and moves each by
+half the difference between the real outline and 2070 um (201.24 um at
+2472.48 um), since the pad slots are centred on each side. Pins are 0.3 um
+wide and 2 um deep, on Metal3 on the left and right edges and on Metal2 on the
+top and bottom, each on the routing track nearest its position. Ingress is on
+the left, egress on the right, SPI, interrupt and test on the top, and clk and
+rst_n at the left of the bottom edge, by the clock pad.
 
 Power grid
 ~~~~~~~~~~
@@ -210,8 +204,8 @@ Placement
 ---------
 
 Global placement starts with a tie cell beside each tied pin and a buffer at
-every port, and runs timing-driven at a target density of 0.60 with one site
-of padding on each side of every cell. The scan chains are stitched at once
+every port, and runs timing-driven and routability-driven at a target density
+of 0.60 with one site of padding on each side of every cell. The scan chains are stitched at once
 and the new cells joined to the supplies. The placement stage then repairs
 slew, capacitance and fanout with 10% margins, legalizes, and repairs setup
 at the slow corner. The first repair strings chains of ``rebuffer`` cells on
@@ -486,3 +480,474 @@ since the SDC drives the inputs with ``sg13g2_IOPadIn``, and the 512x64 and
 flow does. The scan ports and SCE pins are inserted after synthesis, so they
 are compared with scan_en held at 0. With these settings ``signoff run
 --early`` passed lock, sdc, constrained and exceptions on ``gpl.odb``.
+
+Block views and flat timing
+---------------------------
+
+The chip reads mlfr_core through views written from the routed block,
+``build/mlfr_core/final.odb``, with the block's parasitics at each corner,
+``build/mlfr_core/final_slow.spef``, ``final_typical.spef`` and
+``final_fast.spef``. ``make core-views`` writes them to
+``build/mlfr_core/views/``, in one OpenROAD session for the abstract and
+netlist and one for each corner, on two threads each. The make fragment is
+``flow/views.mk`` and the script ``flow/mlfr_core/views.tcl``, which takes
+its corner from ``VIEWS_CORNER`` (``abstract``, ``slow``, ``typical`` or
+``fast``).
+
+========================= ====================== ==============================================
+View                      Written by             Content
+========================= ====================== ==============================================
+``mlfr_core.lef``         ``write_abstract_lef`` outline, signal pins on Metal2 and Metal3 at
+                                                 the edges, the TopMetal1 straps as the VDD and
+                                                 VSS pins, obstructions on every layer used
+``mlfr_core_slow.lib``    ``write_timing_model`` timing model at 1.08 V, 125 C
+``mlfr_core_typical.lib`` same                   timing model at 1.20 V, 25 C
+``mlfr_core_fast.lib``    same                   timing model at 1.32 V, -40 C (SRAMs at -55 C)
+``mlfr_core.v``           ``write_verilog``      the block's netlist, without supply ports
+``mlfr_core.gds``         copy                   ``build/mlfr_core/final.gds``, once written
+========================= ====================== ==============================================
+
+Abstract
+~~~~~~~~
+
+The abstract session compares the LEF that it wrote with the database and
+stops on any difference: the LEF's ``SIZE`` must equal the die, every port
+must have a pin of the same name and use, drawn with the same rectangles on
+the same layers, the supply pins must lie on TopMetal1 alone, and the LEF may
+hold no other pin. The comparison is written to ``abstract_check.txt``. With
+``VIEWS_CHECK_LEF`` set, the session checks that LEF instead of writing one.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model is written in a session that loads only its own corner.
+With several corners loaded, ``write_timing_model`` takes the clock to output
+delays of the fast model from the slow corner, which hides the hold checks
+at the top level.
+
+The models are written from ``constraints/mlfr_core.views.sdc``, which reads
+the functional constraints with two changes. The first is that the pads'
+driving cells are not set. ``write_timing_model`` counts the driving cell of
+the clk port into every arc of the model, and the chip's own timing adds the
+pads a second time. The timer has no command that removes a driving cell, so
+``set_driving_cell`` is replaced by an empty procedure while the functional
+constraints are read. The second change is that the two egress clocks are
+deleted. The model hangs a clocked arc only on a clock port, so a clock
+created on the egress gate leaves the egress outputs without any arc. With
+the clocks gone, the egress registers are timed on clk and the model relates
+the egress outputs to clk, as the chip's constraints expect. Port delays,
+port loads and derates do not enter a model, because ``write_timing_model``
+sets them aside while it measures.
+
+The session then checks the model against the block's ports, writes the
+result to ``model_check_<corner>.txt`` and stops on any miss:
+
+- every port is a pin of the model,
+- each clock port (clk, in_clk, spi_sclk) has its minimum and maximum clock
+  tree path,
+- each input that is neither a clock nor held by case analysis has a setup
+  arc and a hold arc to a clock port, except rst_n, whose hold check the
+  constraints cut,
+- each output has an arc,
+- every arc is related to a clock port, and the supply pins have no arc.
+
+The models describe the functional mode. test_mode and scan_en are held at 0,
+so they have no arcs, and the shift mode is not modelled. The chip's shift
+timing on the models is therefore incomplete, and the flat timing below
+covers it. Scan chain 0 starts in the ingress domain, so the models relate
+scan_in[0] to in_clk. write_timing_model lists VDD and VSS as input pins
+without arcs.
+
+Use in the chip
+~~~~~~~~~~~~~~~
+
+The chip's flow takes the abstract from ``CHIP_CORE_LEF``, which names
+``build/mlfr_core/views/mlfr_core.lef``, with ``CHIP_CORE_UM`` at 2472.48 um,
+the outline that its floorplan compares with the abstract. Sign-off of the
+chip reads the three models from the same folder as the Liberty of its
+mlfr_core macro. The pins of the block have moved by half the outline's
+growth along each edge, as ``flow/mlfr_core/pins.tcl`` states.
+
+``make core-views`` brings ``final.odb`` up to date first, so it runs the
+block's flow wherever that is older than its inputs. The SPEF of each corner
+is named by ``VIEWS_SPEF``, in which ``%`` stands for the corner; a name
+without ``%`` gives one SPEF to all three corners. For a trial on an earlier
+database, the script can be run by hand with ``VIEWS_PARASITICS=placement``,
+which estimates the parasitics from the placement, and with
+``VIEWS_CLOCKS=ideal`` where no clock tree is built yet.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` times the chip with the block's netlist linked
+under it as ``u_core``, in one OpenSTA session for each mode and corner. Each
+level's parasitics are read for its own nets, the block's with
+``read_spef -path u_core``. The inputs are given by environment variables,
+which ``flow/views.mk`` sets.
+
+====================== ================================================ ==========================
+Variable               Make default                                     Content
+====================== ================================================ ==========================
+``FLAT_CHIP_NETLIST``  ``build/mlfr_chip/final.v``                      the chip's routed netlist
+``FLAT_CORE_NETLIST``  ``build/mlfr_core/final.v``                      the block's routed netlist
+``FLAT_CHIP_SPEF``     ``build/mlfr_chip/final_<corner>.spef``          the chip's nets
+``FLAT_CORE_SPEF``     ``build/mlfr_core/final_<corner>.spef``          the block's nets
+``FLAT_CHIP_SDC``      ``constraints/mlfr_chip.<mode>.sdc``             the chip's constraints
+``FLAT_CORE_SDC``      ``constraints/mlfr_core.func.sdc``               the block's, in func only
+``FLAT_MODE``          ``func``, ``shift``                              mode
+``FLAT_CORNER``        ``slow``, ``fast``                               corner
+``FLAT_REPORTS``       ``build/mlfr_chip/flat_timing/<mode>_<corner>``  reports
+====================== ================================================ ==========================
+
+A SPEF given as ``none`` is left out, for a trial before the final files
+exist (``make flat-timing FLAT_PARASITICS=none``), and the summary names it.
+
+The chip's shift constraints are read as they are. The chip's functional
+constraints see the block through its abstract, which has no egress clock
+gate, so they place clk_egress on the block's eg_clk pin and move the egress
+outputs' setup check to the next eg_clk edge with a multicycle path. In the
+flat variant, which the script writes to ``flat.sdc`` in its report folder,
+the block's own definitions of clk_egress (on the gate output) and
+clk_egress_fwd (on the eg_clk port) replace the chip's two and the multicycle
+pair, and time the same edges. The block's exceptions inside it, the cut
+test inputs of the ingress and SPI clock muxes and the bounds of the
+ingress and SPI crossings, are added from the block's functional
+constraints. The script takes each of these commands from the two files by
+pattern and stops when a pattern does not match the expected number of
+commands.
+
+The session stops when:
+
+- an input file is missing, or the mode or corner is unknown,
+- u_core is not linked to the block's netlist, or an instance has no
+  Liberty cell (bond pads, pad ring corners and I/O fillers, which are
+  physical only, aside),
+- a driver with a load has no parasitics, which is also how a SPEF of
+  another netlist shows. The nets between a chip port and its bond pad, which
+  lie outside the signal layers, and drivers without a load (unused SRAM
+  outputs, the clock tree's dummy loads) are counted apart,
+- a constraint matches nothing, or check_setup finds an unconstrained
+  endpoint, an unclocked register, a loop or a bad generated clock,
+- a check has no timed path, the worst path in the report disagrees with the
+  worst slack, or any setup or hold slack is negative.
+
+Setup covers recovery, clock gating and the bounded paths, hold covers
+removal and clock gating. ``summary.txt`` lists the inputs, the instance and
+annotation counts, WNS, TNS and the number of failing endpoints of setup and
+hold, and the ten worst endpoints of each; ``setup_paths.txt`` and
+``hold_paths.txt`` hold those paths in full. ``make flat-timing`` runs both
+modes at both corners, and a run that passes leaves
+``build/mlfr_chip/flat_timing/<mode>_<corner>.passed``.
+
+``make flat-timing-selftest`` shows that the check fails on bad inputs, in
+func at the slow corner on the same netlists: a missing block SPEF, a chip
+netlist in which one input pad is replaced by a cell without Liberty, and a
+copy of the chip's functional constraints with the setup uncertainty raised
+by 4.287 ns, half a core period. Each must fail for its own reason, and the
+tightened run must fail setup on more endpoints and by more than the
+unchanged one.
+
+Trial runs
+~~~~~~~~~~
+
+The block's routed database and its SPEF did not exist yet, so the scripts
+were tried on a copy of ``hold.odb``, the block after clock tree synthesis
+and hold repair, with its parasitics estimated from the placement and
+written as one SPEF for all corners. The chip's ``final.v`` and
+``final.spef`` are those of the chip flow routed on the abstract of the
+placed block. The same flow run in a scratch folder on the abstract that
+``core-views`` wrote from the placed block gave the same netlist, a die of
+3232.48 um, block pins within 0.205 um of their pads and no routing
+violation. The figures below come from ``make core-views``,
+``make flat-timing`` and ``make flat-timing-selftest`` on those inputs, with
+``VIEWS_ODB``, ``VIEWS_SPEF``, ``FLAT_CORE_NETLIST`` and ``FLAT_CORE_SPEF``
+pointing at them. They show the scripts at work and are no timing results
+of the block.
+
+The abstract measured 2472.48 x 2472.48 um with 42 pins where the database
+has them, VDD drawn with 101 TopMetal1 rectangles and VSS with 100. The three
+models passed their checks.
+
+=================================== ======== ======== ========
+Model figure, ns                    slow     typical  fast
+=================================== ======== ======== ========
+clk, maximum clock tree path        3.306    2.562    2.122
+clk, minimum clock tree path        2.633    1.973    1.588
+clk to eg_data[0], at 0.001 pF      8.507    5.778    4.222
+in_data[0] setup to in_clk          1.425    0.741    0.348
+in_data[0] hold to in_clk           0.894    0.732    0.614
+=================================== ======== ======== ========
+
+At the slow corner, a model written with the pads' driving cells left in
+had every clk arc 0.247 ns longer, the delay of the clk pad.
+
+============= ============== ============ ============== ============
+Flat run      Setup WNS ns   Setup fails  Hold WNS ns    Hold fails
+============= ============== ============ ============== ============
+func, slow    -0.748         200          -0.059         15
+func, fast    3.781          0            -0.228         280
+shift, slow   2.087          0            -2.620         41
+shift, fast   5.357          0            -1.315         306
+============= ============== ============ ============== ============
+
+Each run linked 90,562 instances, 199 of them physical only, and left no
+loaded driver without parasitics. The setup misses at the slow corner end in
+the buffer manager's walk queue registers, the functional hold misses at the
+reorder engine's SRAM inputs, and the shift hold misses at the first stages
+of the ingress FIFO's pointer synchronizers, where both sides shift on clk.
+In func the egress outputs are launched by clk_egress and captured by
+clk_egress_fwd 17.146 ns later for setup and at the same edge for hold, as
+the multicycle path at the chip level intends. The chip timed with the slow
+model and its own functional constraints gave eg_data[0] a setup slack of
+3.079 ns and a hold slack of 2.712 ns, against 3.137 ns and 2.810 ns in the
+flat run.
+
+Each check was seen to fail on a bad input.
+
+=================== ============================================== ============================================
+Check               Bad input                                      Failure
+=================== ============================================== ============================================
+abstract            the LEF with clk moved by 0.48 um              one miss, pin clk
+abstract            the interim 2070 um abstract                   43 misses, the outline first
+model               the functional constraints, egress clocks kept 13 misses, the egress outputs without arcs
+                                                                   and eg_clk related to itself
+flat timing         a missing block SPEF                           no core_spef
+flat timing         a pad replaced by a cell without Liberty       one instance without a Liberty cell
+flat timing         setup uncertainty raised by 4.287 ns           setup WNS -5.035 ns over 17,858 endpoints,
+                                                                   against -0.748 ns over 200
+=================== ============================================== ============================================
+
+Not yet run: the views from ``final.odb`` and the SPEF of each corner, which
+the block's final stage is to write as ``final_slow.spef``,
+``final_typical.spef`` and ``final_fast.spef``, and the flat timing on the
+chip's ``final.v`` and SPEF at each corner with the block's ``final.v``.
+
+Project layout checks
+---------------------
+
+The sign-off command leaves several of the specification's layout targets to
+the project: the clock insertion and skew per sink group, the share of hold
+cells, the current density of the power grid, the static drop summed over
+the two levels, and the TopMetal2 spacing for wide lines. Five short scripts
+measure them, and ``scripts/layout.mk`` runs them. Each script prints a line
+that starts with ``MISS`` and exits non-zero on a violation. It does the same
+when an input file, a report section or a figure is missing, or when a line
+cannot be parsed, so a check that cannot run never passes. Reports and logs
+are written to ``build/checks/`` (``CHECKS_OUT``).
+
+=================== ================================ ========================= ================================================
+Target              Script                           Inputs                    Fails on
+=================== ================================ ========================= ================================================
+clock-report        ``scripts/clock_report.tcl``     ``CLOCK_ODB``,            insertion over 3.5 ns or skew over 0.6 ns at the
+                                                     ``CLOCK_SPEF``            slow or the fast corner, a database without tree
+hold-share          ``scripts/hold_share.tcl``       ``HOLD_ODB``              hold cells at 10% of standard-cell area or more
+hold-share-chip     ``scripts/hold_share.tcl``       ``HOLD_CHIP_ODB``,        the same over the chip and the block
+                                                     ``HOLD_ODB``
+utilization         ``scripts/utilization.tcl``      ``UTIL_ODB``              an unreadable database only (a figure)
+ir-em               ``scripts/ir_em.py``             ``IR_DIR``                a drop over 2%, a segment over its DC current
+                                                                               density
+ir-em-chip          ``scripts/ir_em.py``             ``IR_CHIP_DIR``,          a drop over 1%, or over 3% with mlfr_core's, a
+                                                     ``IR_DIR``                segment over its DC current density
+tm2-spacing         ``scripts/tm2_spacing.py``       ``TM2_GDS``               TopMetal2 lines closer than TM2.bR allows
+=================== ================================ ========================= ================================================
+
+=================== ==================================== ==============================================
+Variable            Make default                         Content
+=================== ==================================== ==============================================
+``CLOCK_ODB``       ``build/mlfr_core/cts.odb``          block database with a built clock tree
+``CLOCK_SPEF``      empty                                SPEF of one corner, else placement estimates
+``HOLD_ODB``        ``build/mlfr_core/cts.odb``          block database after hold repair
+``HOLD_CHIP_ODB``   ``build/mlfr_chip/4_route.odb``      chip database
+``UTIL_ODB``        ``build/mlfr_core/cts.odb``          block database
+``IR_DIR``          ``build/signoff/mlfr_core/ir``       ``ir`` folder of the block's sign-off run
+``IR_CHIP_DIR``     ``build/signoff/mlfr_chip/ir``       ``ir`` folder of the chip's sign-off run
+``TM2_GDS``         ``build/mlfr_chip/final.gds``        chip GDS
+``CHECKS_OUT``      ``build/checks``                     reports, logs and self-test fixtures
+=================== ==================================== ==============================================
+
+``make layout-checks`` runs the mlfr_core checks and the TopMetal2 check, and
+``make layout-selftests`` runs every self-test. The clock report runs
+OpenROAD on two threads.
+
+Clock tree
+~~~~~~~~~~
+
+The clock report opens one corner per OpenROAD session, with the Liberty of
+that corner alone, and reads the functional constraints with
+``::clock_tree_built`` set and every clock propagated. Parasitics come from
+``CLOCK_SPEF`` where it names a SPEF, and are estimated from placement
+otherwise. ``make clock-report`` runs the slow and the fast corner.
+
+Every register clock pin is a sink. The pins of the 12 SRAMs (``A_CLK``, and
+``B_CLK`` of the two-port macro) form one group per macro, the flops that
+``clk_egress`` reaches behind ``u_egress_gate`` form the divided domain, and
+every other flop on ``clk_core``, behind a clock gate or not, is in the flop
+group. The group ``all`` joins them. Flops of ``clk_ingress`` and ``clk_spi``
+hang on no branch of the clk tree in this mode and are only counted. The
+insertion delay of a sink is its late clock arrival, with the SDC's 5% derate,
+counted from the clk edge at the port, so it includes the pad's drive that
+the constraints model with ``sg13g2_IOPadIn``. Skew is the latest minus the
+earliest arrival of a group. Insertion is limited to 3.5 ns at every sink and
+skew to 0.6 ns over ``all``, which bounds each group too.
+
+The check also fails when the number of SRAMs is not 12, when an SRAM clock
+pin is no ``clk_core`` sink, when a group is empty, and when one net drives
+more than 64 clock sinks. The last is how a database without a tree shows,
+since placement leaves one net from the clk port to thousands of sinks.
+
+Hold cells
+~~~~~~~~~~
+
+``repair_timing -hold`` names every buffer it inserts ``hold<N>``, and the
+flow bars the delay cells (``sg13g2_dlygate*``) from synthesis, so a cell of
+either kind counts as a hold cell. Standard cells are the instances of CORE
+masters, tie cells and antenna diodes included. Macros, pads, fill and decap
+(``CORE SPACER`` in the cell LEF) are left out, and the report lists what was
+left out by class. The share must stay under 10%. A level's share counts the
+cells of the blocks inside it, so ``hold-share-chip`` reads the chip database
+and the block's, and judges each database that holds standard cells and the
+sum.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the area of the standard cells and the macros over the core
+area of the mlfr_core outline, with fill and decap left out. The check
+prints the figure beside the planned 53% and fails only when the database
+cannot be read or holds no cell, macro or core area.
+
+IR drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``ir`` check solves the grid of each supply net and leaves
+``ir/NET.current.csv`` (the current of every resistor between two grid nodes,
+in amperes) and the drop of each rail in its ``report.json``, as items
+``drop/NET``. ``scripts/ir_em.py`` runs in ``openroad -python`` and reads the
+layout that sign-off exported beside the ``ir`` folder (``layout/final.odb``).
+
+The drop of each rail must stay within the level's share of the 3% budget,
+2% in mlfr_core and 1% in mlfr_chip, and ``ir-em-chip`` adds the worst drop
+of mlfr_core to the chip's and holds the sum to 3%.
+
+The current limits are the ``DCCURRENTDENSITY AVERAGE`` values of the
+technology LEF, read by the script, in mA per um of width for a metal layer
+and in mA per cut for a via layer. A segment between two nodes on one layer
+is matched to the supply wire or supply pin that holds both nodes, and its
+width is that shape's size across the current. A segment between two layers
+is matched to the via of that layer pair that touches it, and its current is
+shared by the via's cuts. The solver joins each standard cell's supply pin to
+its rail with a slanted resistor, which stands for no drawn metal; these are
+counted in the report and not judged. Any other segment that meets no shape,
+and a layer without a limit, fail the check.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+The technology LEF leaves out the kit's TM2.bR rule, so neither the grid
+generator nor the router keeps it. Where one TopMetal2 line is wider than
+5 um and two lines run side by side for more than 50 um, they must be at
+least 5 um apart. ``scripts/tm2_spacing.py`` checks the drawn GDS with the
+KLayout module of ``$PYTHON_EXE``, so the pads' own metal, the ring, the straps
+and the feeds count alike. It merges layer 134/0 over the hierarchy, keeps
+the parts wider than 5 um by shrinking them by 2.5 um and growing them back,
+and measures the separation between all TopMetal2 and those parts, counting a
+pair only where their projection exceeds 50 um. ``flow/mlfr_chip/check_tm2_spacing.tcl``
+does the same on the database during the chip flow, between rectangles
+rather than merged shapes, and stays as the early check there. mlfr_core
+draws no TopMetal2, so the check runs on the chip alone.
+
+Self-tests
+~~~~~~~~~~
+
+Each target has a ``-selftest`` twin that feeds the check a bad input and
+passes only when the check fails with the miss that the input was made for.
+The fixtures are written by the make fragment into ``build/checks/``.
+
+======================= ============================================================ =================================
+Self-test               Bad input                                                    Expected miss
+======================= ============================================================ =================================
+clock-report-selftest   ``build/mlfr_core/place.odb``, which has no tree, at slow;   no clock tree built; no file
+                        a missing database at fast
+hold-share-selftest     a copy of ``place.odb`` with 11% of the cell area renamed    at or over 10%; no database
+                        ``hold<N>``; a missing database
+utilization-selftest    a file that is no database; a missing database               cannot read; no database
+ir-em-selftest          a Metal1 strap of 0.44 um with a via to Metal2, carrying     over the limits; drops; together;
+                        1 mA; a drop of 2.5%; a chip drop of 0.8% over a block       cannot read; no NET.current.csv
+                        drop of 2.5%; a line that does not parse; no CSV
+tm2-spacing-selftest    a 2 um strip 4 um beside a 10 um line over 61 um; a          closer than; no GDS
+                        missing GDS
+======================= ============================================================ =================================
+
+The IR and TopMetal2 self-tests also run their check on the good fixture
+(the strap at 0.2 mA, and wide lines 6 um apart, narrow lines 2.5 um apart
+and a wide pair 4 um apart over only 40 um), which must pass.
+
+Results
+~~~~~~~
+
+The figures below come from the block's databases of this flow version, with
+placement parasitics. The clock-tree figures are from
+``build/mlfr_core/cts_tree.odb``, which ``flow/mlfr_core/cts.tcl`` writes
+after the tree is built and before timing repair. Hold share and the second
+utilization figure are from the database that ``cts.tcl`` writes after
+repair, whose stage report counts the same 1054 hold buffers.
+
+=============== ============================================ ===================================================
+Check           Database                                     Result
+=============== ============================================ ===================================================
+clock-report    ``place.odb``                                miss, no tree (``clk`` drives 7340 sinks)
+clock-report    ``cts_tree.odb``, slow corner                miss, flops 3.747 to 4.508 ns, SRAMs 4.121 to
+                                                             4.471 ns, ``clk_egress`` 8.396 to 8.557 ns, skew
+                                                             4.810 ns over all
+clock-report    ``cts_tree.odb``, fast corner                miss, flops 2.040 to 2.562 ns, SRAMs 2.308 to
+                                                             2.495 ns, ``clk_egress`` 4.190 to 4.323 ns, skew
+                                                             2.284 ns over all
+hold-share      after hold repair                            1054 hold cells, 17,524 of 1,896,952 um2, 0.92%
+utilization     ``place.odb``                                51.96% (1,625,165 um2 of cells, 1,492,577 um2 of
+                                                             macros, core 5,999,756 um2)
+utilization     after hold repair                            56.49% (1,896,952 um2 of cells)
+ir-em           none                                         not run, no sign-off ``ir`` folder exists yet
+tm2-spacing     none                                         not run, no chip GDS exists yet
+=============== ============================================ ===================================================
+
+The divided domain is the tree's main miss. The tree builder takes the egress
+gate's clock pin as a sink of the clk tree and reaches it through a chain of
+44 ``delaybuf`` buffers, about 7 ns at the slow corner, so the 15 flops behind
+the gate arrive 4 ns after the other flops. The flops alone span 0.761 ns
+and stay above 3.5 ns at the slow corner.
+
+``signoff run signoff/mlfr_core.toml --only ir`` on ``place.odb`` stops at
+extraction, which needs routed nets, so the IR check waits for the routed
+block. The script was tried on the current file that OpenROAD's
+``analyze_power_grid -enable_em`` writes for VDD on ``place.odb``, the
+writer that sign-off uses, at the typical corner with default activity.
+There the worst Metal1 rail carried 0.25 mA/um of its 1 mA/um and each via
+stack under 6% of its limit per cut. The TopMetal2 check read a GDS made from
+the supply wires of ``build/mlfr_chip/4_route.def`` and found 53 merged
+shapes, all wider than 5 um, and no violation.
+
+Known limits
+~~~~~~~~~~~~
+
+* Clock arrivals are the late ones with the 5% derate, which makes insertion
+  and skew about 5% larger than nominal. Only rising edges are read, which
+  holds for this tree of buffers and non-inverting gates.
+* The tree test counts clock sinks per net and takes a net of more than 64
+  sinks as a missing tree. It cannot tell a weak tree from a good one.
+* Without ``CLOCK_SPEF`` the figures rest on placement parasitics. Final
+  figures need the routed block's SPEF of each corner.
+* A hold fix that an ECO inserts with ``insert_buffer`` under its own name and
+  with an ordinary buffer is not counted as a hold cell. Cells that hold
+  repair only resized are not counted either.
+* The slanted resistors that join cell supply pins to the rails are not
+  judged. A wire segment takes the widest single shape that holds both of its
+  nodes, and a via the via of fewest cuts that touches it, with the current
+  shared evenly by the cuts. Only the LEF's AVERAGE figure is used, without a
+  temperature factor.
+* The drop of each level is also judged by sign-off itself against its
+  configuration's ``ir_drop_pct``. The project check adds the sum over the
+  levels.
+* The TopMetal2 check reads the drawing layer 134/0 alone and leaves no area
+  out for inductors, since the chip has none.
+* ``hold-share-chip``, ``ir-em-chip`` and ``tm2-spacing`` have not run on
+  the chip, whose routed database, sign-off run and GDS are still to come.

@@ -15,7 +15,7 @@ define core_run
 	@grep -h "^FLOW\|^synth:\|^stitch:\|^check_setup:\|^floorplan:" $(CORE_BUILD)/logs/$(1).log || true
 endef
 
-.PHONY: core-synth core-scan core-floorplan core-pdn core-gpl core-place core-cts core-grt core-route core-final core-gds core-check core-budgets core-clean
+.PHONY: core-synth core-scan core-floorplan core-pdn core-gpl core-place core-cts core-hold core-grt core-route core-eco core-final core-gds core-check core-budgets core-clean
 
 core-synth: $(CORE_BUILD)/synth.v
 core-scan: $(CORE_BUILD)/scan.odb
@@ -24,8 +24,10 @@ core-pdn: $(CORE_BUILD)/pdn.odb
 core-gpl: $(CORE_BUILD)/gpl.checked
 core-place: $(CORE_BUILD)/place.odb
 core-cts: $(CORE_BUILD)/cts.odb
+core-hold: $(CORE_BUILD)/hold.odb
 core-grt: $(CORE_BUILD)/grt.odb
 core-route: $(CORE_BUILD)/route.odb
+core-eco: $(CORE_BUILD)/eco.odb
 core-final: $(CORE_BUILD)/final.odb
 core-gds: $(CORE_BUILD)/final.gds
 
@@ -56,11 +58,17 @@ $(CORE_BUILD)/place.odb: $(CORE_BUILD)/gpl.checked $(CORE_FLOW)/place.tcl
 $(CORE_BUILD)/cts.odb: $(CORE_BUILD)/place.odb $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,cts,openroad -no_init -exit $(CORE_FLOW)/cts.tcl)
 
-$(CORE_BUILD)/grt.odb: $(CORE_BUILD)/cts.odb $(CORE_FLOW)/grt.tcl $(CORE_FLOW)/settings_route.tcl
+$(CORE_BUILD)/hold.odb: $(CORE_BUILD)/cts.odb $(CORE_FLOW)/hold.tcl $(CORE_FLOW)/settings_route.tcl
+	$(call core_run,hold,openroad -no_init -exit $(CORE_FLOW)/hold.tcl)
+
+$(CORE_BUILD)/grt.odb: $(CORE_BUILD)/hold.odb $(CORE_FLOW)/grt.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,grt,openroad -no_init -exit $(CORE_FLOW)/grt.tcl)
 
 $(CORE_BUILD)/route.odb: $(CORE_BUILD)/grt.odb $(CORE_FLOW)/drt.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,drt,openroad -no_init -exit $(CORE_FLOW)/drt.tcl)
+
+$(CORE_BUILD)/eco.odb: $(CORE_BUILD)/route.odb $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/settings_route.tcl
+	$(call core_run,eco,openroad -no_init -exit $(CORE_FLOW)/eco.tcl)
 
 # the routed database that the final stage takes: route.odb, or an ECO's database
 CORE_ROUTED ?= route.odb
@@ -72,6 +80,8 @@ $(CORE_BUILD)/final.odb: $(CORE_BUILD)/$(CORE_ROUTED) $(CORE_FLOW)/final.tcl $(C
 CORE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CORE_SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 CORE_SRAM_LEFS := $(foreach m,$(CORE_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+# the kit's SRAM layouts hold 16 empty bit-cell placeholders, which the merge would count as missing cells
+CORE_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_.*
 CORE_SRAM_GDS := $(foreach m,$(CORE_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
 
 $(CORE_BUILD)/klayout.lyt: $(CORE_PLATFORM)/sg13g2.lyt
@@ -81,7 +91,7 @@ $(CORE_BUILD)/klayout.lyt: $(CORE_PLATFORM)/sg13g2.lyt
 
 $(CORE_BUILD)/final.gds: $(CORE_BUILD)/final.odb $(CORE_BUILD)/klayout.lyt
 	@echo "mlfr_core: gds"
-	@klayout -zz -rd design_name=mlfr_core -rd in_def=$(CORE_BUILD)/final.def \
+	@GDS_ALLOW_EMPTY='$(CORE_EMPTY_CELLS)' klayout -zz -rd design_name=mlfr_core -rd in_def=$(CORE_BUILD)/final.def \
 	  -rd in_files="$(CORE_PLATFORM)/gds/sg13g2_stdcell.gds $(CORE_SRAM_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(CORE_BUILD)/klayout.lyt -rd layer_map=$(CORE_PLATFORM)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(CORE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(CORE_BUILD)/logs/gds.log; exit 1; }

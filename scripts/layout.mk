@@ -45,11 +45,12 @@ clock_env = CORE_BUILD=$(CHECKS_CORE_BUILD) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNE
 clock-report: | $(CHECKS_OUT)
 	@failed=0; for corner in slow fast; do \
 		rm -f $(CHECKS_OUT)/clock_$$corner.rpt; \
-		$(call clock_env,$(CLOCK_ODB),$$corner,clock_$$corner) openroad -no_init -exit scripts/clock_report.tcl \
-			> $(CHECKS_OUT)/clock_$$corner.log 2>&1 || failed=1; \
+		status=0; $(call clock_env,$(CLOCK_ODB),$$corner,clock_$$corner) openroad -no_init -exit scripts/clock_report.tcl \
+			> $(CHECKS_OUT)/clock_$$corner.log 2>&1 || status=1; \
 		cat $(CHECKS_OUT)/clock_$$corner.rpt 2>/dev/null || echo "MISS clock-report $$corner: no report, see $(CHECKS_OUT)/clock_$$corner.log"; \
 		grep -h "^MISS" $(CHECKS_OUT)/clock_$$corner.log || \
-			{ [ $$failed = 0 ] || echo "MISS clock-report $$corner: the check stopped, see $(CHECKS_OUT)/clock_$$corner.log"; }; \
+			{ [ $$status = 0 ] || echo "MISS clock-report $$corner: the check stopped, see $(CHECKS_OUT)/clock_$$corner.log"; }; \
+		[ $$status = 0 ] || failed=1; \
 	done; exit $$failed
 
 clock-report-selftest: | $(CHECKS_OUT)

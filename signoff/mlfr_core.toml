@@ -15,7 +15,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [files]
 synth = "build/mlfr_core/synth.v"
-odb = "build/mlfr_core/place.odb"
+odb = "build/mlfr_core/final.odb"
 gds = "build/mlfr_core/final.gds"
 
 [[mode]]

@@ -26,7 +26,7 @@ foreach tie [list $kit_tie_low $kit_tie_high] {
 # a buffer at every port, so that the pads see one cell and the core's wires start inside
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 source flow/mlfr_core/stitch.tcl
 global_connect
 check_supplies {VDD VSS} $reports/gpl_supplies.txt 0

@@ -5,7 +5,7 @@ set started [clock seconds]
 set_thread_count $flow_threads
 
 read_views $core_macros {slow fast}
-read_checkpoint $build/cts.odb $design
+read_checkpoint $build/hold.odb $design
 set ::clock_tree_built 1
 read_constraints constraints/mlfr_core.func.sdc
 set_propagated_clock [all_clocks]
@@ -19,23 +19,51 @@ foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt} message]} {
+file delete -force $reports/grt_congestion.rpt
+global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $reports/grt_congestion.rpt \
+    -allow_congestion -verbose
+
+# the global router counts no vertical track over the SRAMs, although their Metal4 obstructions are stripes
+# 2.29 um wide every 5.62 um and leave two tracks in each gap for the detailed router. Overflow inside a macro's
+# outline is therefore reported and passed on, and any overflow outside one stops the flow.
+set macros [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set scale [[ord::get_db_block] getDbUnitsPerMicron]
+set inside 0
+set outside 0
+if {[file exists $reports/grt_congestion.rpt]} {
+    set text [exec cat $reports/grt_congestion.rpt]
+    foreach {match overflow x0 y0 x1 y1} [regexp -all -inline {overflow:(\d+)\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+        set over 0
+        set x [expr {($x0 + $x1) / 2.0 * $scale}]
+        set y [expr {($y0 + $y1) / 2.0 * $scale}]
+        foreach box $macros {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set over 1
+                break
+            }
+        }
+        incr [expr {$over ? "inside" : "outside"}] $overflow
+    }
+    if {[regexp -all {violation type} $text] != [llength [regexp -all -inline {overflow:\d+\s*bbox} $text]]} {
+        flow_fail "global route: $reports/grt_congestion.rpt has entries this stage cannot read"
+    }
+}
+set stream [open $reports/grt_overflow.txt w]
+puts $stream "overflow inside macros $inside"
+puts $stream "overflow outside macros $outside"
+close $stream
+puts "grt: overflow $inside inside macros, $outside outside"
+if {$outside > $grt_overflow_outside} {
     write_db $build/grt_failed.odb
-    flow_fail "global route: $message, see $reports/grt_congestion.rpt"
+    flow_fail "global route: overflow $outside outside the macros, see $reports/grt_congestion.rpt"
 }
 
-# repair on global-route parasitics; cells that move are routed again
+# electrical repair on global-route parasitics, cells that move routed again. Setup waits for the routed ECO,
+# hold stays with the fast-corner stage.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

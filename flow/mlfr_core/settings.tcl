@@ -41,7 +41,9 @@ set left_edge_gap 40.0
 set top_band 100.0
 set reorder_channel 200.0
 set window_gap 60.0
-set descriptor_gap 40.0
+# the write bus rises beside the column to every channel, and the descriptor macro must not pinch it. At 40 um
+# global route found the channel mouths and the macros either side overflowing by 13,000 tracks.
+set descriptor_gap 200.0
 
 # pins
 set pin_layer_vertical Metal2

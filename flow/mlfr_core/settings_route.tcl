@@ -9,9 +9,17 @@ set cts_wire_layer Metal5
 set cts_trim_step 0.11
 set cts_hold_margin 0.03
 set cts_hold_buffer_percent 15
+set hold_fast_margin 0.08
 
 # routing
+set grt_congestion_iterations 10
+set grt_overflow_outside 0
 set route_threads 10
 set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+# decap cells fill the rows where they fit, because the block covers most of the die and plain filler leaves
+# Activ and GatPoly under the kit's density minimums (35% and 15%) across the chip
+set route_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
+
+# routed ECO
+set eco_setup_margin 0.02
