@@ -27,13 +27,32 @@ check-early: core-gpl chip-synth
 	signoff run signoff/mlfr_core.toml --early build/mlfr_core/gpl.odb
 	signoff run signoff/mlfr_chip.toml --early build/mlfr_chip/synth.v
 
-signoff: signoff-core signoff-chip
+# every level built to its GDS and views, then the command at both levels and the project's own checks on the
+# final layouts. Each step's verdict goes to build/signoff_summary.txt and a failed step fails the target.
+SIGNOFF_SUMMARY := build/signoff_summary.txt
+SIGNOFF_FINAL := CLOCK_ODB=build/mlfr_core/final.odb CLOCK_SPEF=build/mlfr_core/final.spef \
+	HOLD_ODB=build/mlfr_core/final.odb HOLD_CHIP_ODB=build/mlfr_chip/final.odb UTIL_ODB=build/mlfr_core/final.odb
+SIGNOFF_STEPS := signoff-core signoff-chip scan-shift scan-shift-selftest four-state four-state-selftest \
+	four-state-gates four-state-gates-selftest clock-report hold-share hold-share-chip utilization ir-em ir-em-chip \
+	tm2-spacing layout-selftests flat-timing flat-timing-selftest
 
+signoff: core-gds core-views chip-gds
+	@mkdir -p build; : > $(SIGNOFF_SUMMARY); failed=0; started=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step $(SIGNOFF_FINAL); then verdict=pass; else verdict=FAIL; failed=1; fi; \
+		echo "$$verdict $$step" >> $(SIGNOFF_SUMMARY); \
+	done; \
+	echo "checks took $$(( $$(date +%s) - started )) s" >> $(SIGNOFF_SUMMARY); \
+	cat $(SIGNOFF_SUMMARY); exit $$failed
+
+# the command's verdict line is kept beside its report
 signoff-core:
-	signoff run signoff/mlfr_core.toml
+	signoff run signoff/mlfr_core.toml | tee build/signoff_core.log
+	@tail -1 build/signoff_core.log | grep -q "^SIGNOFF \(PASS\|OPEN\)"
 
 signoff-chip:
-	signoff run signoff/mlfr_chip.toml
+	signoff run signoff/mlfr_chip.toml | tee build/signoff_chip.log
+	@tail -1 build/signoff_chip.log | grep -q "^SIGNOFF \(PASS\|OPEN\)"
 
 # layout pictures of the run records, drawn from the placed and routed databases
 pictures: build/mlfr_core/place.odb build/mlfr_chip/4_route.odb

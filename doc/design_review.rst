@@ -42,8 +42,9 @@ R7   medium   An egress reset in mid-frame lost the        The walker and releas
 R8   medium   An ingress reset in a fragment left the      Both FIFO pointers are cleared, the read     bench resets (ingress      passed; reset_steps failed at
               parser inside it.                            side released after the write side, and the  reset in each phase)       f2f7125 and passes after it
                                                            open fragment is closed as errored.
-R9   medium   A scan pattern through a reset-control flop  In test mode every reset comes from rst_n.   scan shift simulation      not run
-              cleared flops in mid-shift.
+R9   medium   A scan pattern through a reset-control flop  In test mode every reset comes from rst_n.   scan shift simulation      passed on the stitched netlists
+              cleared flops in mid-shift.                                                               (make scan-shift)          (7 reset-control flops toggled,
+                                                                                                                                   no reset pin fell)
 R10  high     An SPI read could not be ready one bit after A turnaround byte and a core-side snapshot.  bench spi                  passed
               the address, and a synchronized release of   spi_cs_n resets the shift logic
               the spi_cs_n reset lost the first bits.      asynchronously with its release timed to
@@ -53,13 +54,14 @@ R11  high     Acknowledgements had no link number, no      Acknowledgements unde
                                                            frame boundaries.
 R12  medium   Releases needed a queue that overflowed.     One chain per bundle with a released count,  bench reorder (two         passed
                                                            served round robin.                          bundles draining)
-R13  medium   Halos of 40 um left no rows in the channels  Halos of about 10 um on pin faces, 80 um     placement picture and      placed, global route not run
-              and made the column too tall.                channels, column of 1910.7 um.               global route overflow
+R13  medium   Halos of 40 um left no rows in the channels  Halos of about 10 um on pin faces, 80 um     placement picture and      channels placed; global route
+              and made the column too tall.                channels, column of 1910.7 um.               global route overflow      overflowed over the macros and at
+                                                                                                                                   the channel mouths (runs r07, r08)
 R14  medium   eg_clk from the falling edge of clk carried  eg_clk is forwarded from a register on       sign-off timing of the     not run
               the pad's rise and fall difference.          clk_core in phase with the data launch.      egress outputs
-R15  low      SRAM clock pins carry no Liberty latency and SRAM clock pins are balanced as sinks and    clock report per sink      not run
-              the SRAM hold times call for many delay      may be pulled early within the skew budget.  group, hold-cell area
-              cells.
+R15  low      SRAM clock pins carry no Liberty latency and SRAM clock pins are balanced as sinks and    clock report per sink      SRAM pins within the flops' spread;
+              the SRAM hold times call for many delay      may be pulled early within the skew budget.  group, hold-cell area      not pulled early; hold cells
+              cells.                                                                                                               below 10% of cell area (r06, r08)
 R16  low      Counters in the bundle-state SRAM used all   Counters are flops and validity lives in     bench workload (with the   passed
               its spare slots.                             the stored mask.                             scan running)
 R17  medium   Found by the bench, not by a review: the     The interface manual gives the fifth edge,   bench reset_steps (clear   failed at f2f7125 against the

@@ -23,6 +23,15 @@ core-gpl        ``gpl.tcl``, ``stitch.tcl``,      ``pdn.odb``     ``gpl.odb``   
                                                                                              (both modes)
 core-place      ``place.tcl``                     ``gpl.odb``     ``place.odb``              an illegal cell or macro, an
                                                                                              unconnected supply
+core-cts        ``cts.tcl``                       ``place.odb``   ``cts.odb``                an illegal cell, an unconnected supply
+core-hold       ``hold.tcl``                      ``cts.odb``     ``hold.odb``               an illegal cell
+core-grt        ``grt.tcl``                       ``hold.odb``    ``grt.odb``, ``grt.guide`` overflow outside a macro, an unconnected
+                                                                                             supply
+core-route      ``drt.tcl``                       ``grt.odb``     ``route.odb``              (counts violations and open nets)
+core-eco        ``eco.tcl``                       ``route.odb``   ``eco.odb``                (reports slack before and after)
+core-final      ``final.tcl``                     ``route.odb``   ``final.odb``, ``.def``,   an unconnected supply
+                                                  or ``eco.odb``  ``.v``, ``.spef``
+core-gds        flow's ``def2stream.py``          ``final.def``   ``final.gds``              a cell without layout
 core-check      ``scripts/check_floorplan.tcl``   ``gpl.odb``     report in the log          a missed floorplan or scan target
 core-budgets    ``pad_budgets.tcl``               kit Liberty     ``budgets/budgets.txt``    (prints the port budgets)
 =============== ================================= =============== ========================== ========================================
@@ -34,7 +43,9 @@ leaves its log in ``build/mlfr_core/logs/`` and its reports in
 stopped it. The settings of every stage are in ``flow/mlfr_core/settings.tcl``,
 the kit's views in ``flow/common/kit.tcl`` and the procedures that several
 stages share (reading views and constraints, the checks) in
-``flow/common/open.tcl``. OpenROAD runs on six threads, Yosys and ABC on one.
+``flow/common/open.tcl``; the clock tree and routing stages take theirs from
+``flow/mlfr_core/settings_route.tcl``. OpenROAD runs on six threads (ten in
+detailed routing and the ECO), Yosys and ABC on one.
 
 Views
 -----
@@ -215,6 +226,93 @@ stage stops on an illegal cell or macro or an unconnected supply, and writes
 ``reports/place_timing.txt`` (WNS, TNS and the ten worst endpoints),
 ``reports/place_paths.txt`` (those paths in full) and
 ``reports/place_electrical.txt``.
+
+Clock tree
+----------
+
+The tree is built by the tree builder from the clk pin, with an
+``sg13g2_buf_16`` root by the pin, ``sg13g2_buf_4``, ``_8`` and ``_16`` in the
+tree, leaves clustered by eight (the kit's fanout limit) within 60 um, and
+buffers 250 um apart on Metal4 and Metal5. Those two layers have about a
+quarter of the platform's mean wire resistance, so the tree's wires are
+estimated on Metal5 and the global router keeps clock nets on them. At the
+stock spacing of 100 um with the platform's mean wire the flops were reached
+3.4 to 4.5 ns after the clk edge, over the 3.5 ns limit, and at 250 um on
+Metal5 1.8 to 2.8 ns (both without the pad).
+
+The tree builder balances the gated branches against the free ones with
+chains of delay buffers, and puts one in front of the egress clock gate that
+is about half a clk period longer than the branch needs: the divided domain
+was 6.9 ns late at the stock spacing and 2.3 to 2.5 ns late at 250 um. The
+stage walks that chain back from the gate and removes delay buffers until
+the mean arrival of the divided domain's registers is within one buffer delay
+(0.11 ns) of the core flops' mean (``reports/cts_egress_trim.txt``). With the
+balancing turned off (``-no_insertion_delay``) the skew across the core
+flops rose from 1.1 to 1.5 ns, so the balancing is kept.
+
+After the tree the constraints are read again with ``::clock_tree_built``
+set, so that port budgets count from the mean arrival of the built tree. The
+stage then repairs slew and capacitance, setup, hold at both corners with a
+margin of 0.03 ns, and setup again by sizing only. The SRAMs' hold times
+(about 0.9 ns at the slow corner) take most of the hold cells.
+
+test_mode keeps its functional value from here on. With it free, the flow
+repaired the paths from the test_mode port into the reset pins as if they
+were timed, which they are not in any mode.
+
+Hold at the fast corner
+-----------------------
+
+With the slow and fast corners loaded in one session, the divided egress
+clock and the forwarded eg_clk carry the slow corner's latency up to their
+gate at the fast corner too. The egress outputs then read 1.8 ns short of
+hold, where a session of the fast corner alone, as sign-off times it, finds
+0.2 ns. The hold stage (``hold.tcl``, ``hold.odb``) therefore repairs hold
+with the fast corner alone, with a margin of 0.08 ns, and global routing
+repairs no hold of its own.
+
+Routing
+-------
+
+Global routing (``grt.tcl``) runs on Metal2 to Metal5 with the platform's
+track pitches, a resource adjustment of 0.65 on Metal2, 0.5 on Metal3 and
+0.15 above, and ten congestion iterations. The global router counts no
+vertical track over the SRAMs. Their Metal4 obstructions are stripes 2.29 um
+wide every 5.62 um, which leave tracks between them that the detailed router
+can use, but the global router blocks the whole gcell. Overflow inside a
+macro's outline is therefore written to ``reports/grt_overflow.txt`` and
+passed on, and any overflow outside a macro stops the flow. The stage then
+repairs slew and capacitance on global-route parasitics, places antenna
+diodes, and fills the rows with decap and filler cells before detailed
+routing, because the block covers most of the die and plain filler would
+leave the chip's Activ and GatPoly below the kit's density minimums.
+
+Detailed routing (``drt.tcl``) runs on ten threads for at most 64
+iterations, followed by up to two rounds of antenna repair, and writes
+``route.odb`` with the count of violations and unrouted nets in
+``reports/drt_result.txt``. Violations that are left are judged by
+sign-off's checks.
+
+Routed ECO
+----------
+
+``eco.tcl`` repairs setup on the routed database at the slow corner with
+extracted parasitics. It only resizes cells and swaps pins, so that the rows
+keep their order, destroys the wires of every net on a cell that moved or
+changed, and routes those nets again incrementally. It writes ``eco.odb``,
+and the final stage takes that database when ``CORE_ROUTED=eco.odb``.
+
+Final database and GDS
+----------------------
+
+The final stage adds metal fill from the platform's rules, checks the
+supplies, and writes ``final.odb``, ``final.def``, ``final.v`` (and
+``final_power.v`` with supply pins) before it extracts one SPEF with the
+platform's extraction rules (``final.spef``). Sign-off extracts every corner
+again on its own. ``make core-gds`` streams ``final.def`` through the flow's
+KLayout script with the kit's cell and SRAM layouts merged in. The SRAM
+layouts hold 16 empty bit-cell placeholders, which the merge is told to
+allow.
 
 Constraints
 -----------

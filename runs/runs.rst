@@ -132,3 +132,77 @@ routed the 39 pad-to-pin nets with no violation.
 
 .. image:: pictures/mlfr_chip_route.png
    :width: 400
+
+r06: clock tree
+---------------
+
+The first tree (tree builder defaults, buffers 100 um apart, the platform's
+mean wire) reached the core flops 3.4 to 4.5 ns after the clk edge and put a
+chain of about 50 delay buffers in front of the egress clock gate, so the
+divided domain arrived 8.4 to 8.6 ns after the edge and setup read -3.47 ns
+before repair. Three trees were built on the same placement (slow corner,
+placement parasitics, without the pad):
+
+======================================= ============ ========== ==========
+Tree                                    Core flops   Skew       WNS before
+                                        (ns)         (ns)       repair (ns)
+======================================= ============ ========== ==========
+100 um, mean wire, latency balancing    3.39-4.51    1.12       -3.47
+100 um, mean wire, no balancing         2.97-4.46    1.49       -0.90
+250 um, Metal5 wire, balancing          1.83-2.75    0.92       -0.28
+======================================= ============ ========== ==========
+
+The third was kept, with the delay chain in front of the egress gate trimmed
+to the flops' mean arrival (24 buffers removed, 2.46 ns). The balancing pads
+that gate by about half a clk period too much, which looks like the divided
+clock's falling edge being taken for its target. The flow's clock report,
+which counts from the clk port with the pad's drive, then gave (hold.odb of
+the kept placement, placement parasitics):
+
+====== ============== =========== ==========
+Corner Flops (ns)     clk_egress  Skew (ns)
+====== ============== =========== ==========
+slow   2.999-3.973    3.694-3.820 0.975
+fast   1.745-2.546    2.270-2.385 0.802
+====== ============== =========== ==========
+
+Insertion is 0.47 ns over the 3.5 ns limit at the slow corner and skew is
+over 0.6 ns at both; the gated branches (356 clock gates with their own
+subtrees) are balanced against the free ones only coarsely. Both stay open.
+
+In the same run the hold repair with both corners loaded could not close the
+egress outputs (-1.81 ns at the fast corner). A session with the fast corner
+alone found them 0.2 ns short, since with both corners loaded the divided and
+forwarded egress clocks carry the slow latency up to their gate. Hold is now
+repaired in a stage of its own with the fast corner alone, which closed it
+(0.080 ns at the fast corner, 545 hold cells from the tree stage and 239 from the hold stage).
+
+r07: global route
+-----------------
+
+The first global route on the placement of r05's floorplan did not finish
+in 70 minutes of congestion iterations. A run with two iterations and the
+overflow allowed showed about 14,000 tracks of overflow, 97% of them in
+gcells inside macro outlines and almost all vertical::
+
+    inside 12,814   edge 519   outside 0
+    3,395 u_buffer_manager.u_descriptor.u_macro
+    2,082 u_buffer_manager.u_data_3.u_macro
+    2,051 u_buffer_manager.u_data_4.u_macro
+
+The nets were the data SRAMs' read registers, the write bus buffers between
+channels, and the FIFO and header nets pinched between the descriptor SRAM
+and the column, which stood 40 um apart. The global router counts no
+vertical track over an SRAM although the macros' Metal4 obstructions are
+stripes 2.29 um wide every 5.62 um, so the overflow inside the outlines is
+for the detailed router to resolve in those gaps.
+
+The descriptor SRAM was moved to 200 um from the column and placement made
+routability-driven, which took placement WNS from -0.179 to -0.077 ns and
+the tree stage's WNS from -0.284 to -0.122 ns. A fence that held the read
+path's 1,445 cells right of the column was tried twice: as an inclusive
+region it was ignored by the placer, and as an exclusive fence the global
+placer diverged (GPL-0305). It is not in the flow. The global router also
+dropped the tree's double-spacing rule from one clock net at a time, running
+all its iterations again after each, on 1,254 nets, so the rules are cleared
+before global routing.

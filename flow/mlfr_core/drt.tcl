@@ -12,7 +12,7 @@ set_routing_layers -signal $place_routing_layers
 detailed_route -output_drc $reports/drt_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # a diode round reroutes only the nets it touches
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < $route_antenna_rounds} {incr round} {
     if {![check_antennas -report_file $reports/drt_antennas_$round.txt]} break
     repair_antennas sg13g2_antennanp -iterations 1
     global_connect

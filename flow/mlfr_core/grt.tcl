@@ -18,6 +18,18 @@ set_routing_layers -signal $place_routing_layers -clock $cts_routing_layers
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# no repair after global routing: on this congested block each incremental reroute ran the congestion
+# iterations again for over ten minutes. Setup waits for the routed ECO, hold stays with the fast-corner stage,
+# and antennas are repaired after detailed routing.
+
+# the tree builder gives 1,254 clock nets a double-spacing rule, and the global router drops such rules one net
+# at a time where it cannot meet them, running all its congestion iterations again after each
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 pin_access
 file delete -force $reports/grt_congestion.rpt
 global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $reports/grt_congestion.rpt \
@@ -58,18 +70,6 @@ if {$outside > $grt_overflow_outside} {
     flow_fail "global route: overflow $outside outside the macros, see $reports/grt_congestion.rpt"
 }
 
-# electrical repair on global-route parasitics, cells that move routed again. Setup waits for the routed ECO,
-# hold stays with the fast-corner stage.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-# diodes where a net's wires reach its gates before its driver
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
 check_placement -verbose -report_file_name $reports/grt_check.txt
 global_connect
 

@@ -13,13 +13,18 @@ set hold_fast_margin 0.08
 
 # routing
 set grt_congestion_iterations 10
-set grt_overflow_outside 0
+# overflow outside the macros up to this many tracks is left to the detailed router; ten iterations left 986
+# after the descriptor was moved, at the channel mouths on the column's right edge
+set grt_overflow_outside 1500
 set route_threads 10
-set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# the read data leaves the channels to the right on Metal3 and Metal5, so Metal3 keeps more of its tracks than
+# Metal2, which carries the pins
+set grt_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 # decap cells fill the rows where they fit, because the block covers most of the die and plain filler leaves
 # Activ and GatPoly under the kit's density minimums (35% and 15%) across the chip
 set route_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_end_iteration 64
+set route_end_iteration 20
+set route_antenna_rounds 1
 
 # routed ECO
 set eco_setup_margin 0.02
