@@ -14,7 +14,7 @@ include flow/views.mk
 .PHONY: ci check-lock check-function check-early pictures signoff signoff-core signoff-chip
 
 # the checks that every landing runs
-ci: check-lock check-function core-gpl core-check check-early
+ci: check-lock check-function four-state four-state-selftest core-gpl core-check check-early
 
 check-lock:
 	signoff lock
