@@ -54,9 +54,9 @@ signoff-chip:
 	signoff run signoff/mlfr_chip.toml | tee build/signoff_chip.log
 	@tail -1 build/signoff_chip.log | grep -q "^SIGNOFF \(PASS\|OPEN\)"
 
-# layout pictures of the run records, drawn from the placed and routed databases
-pictures: build/mlfr_core/place.odb build/mlfr_chip/4_route.odb
-	LAYOUT_DB=build/mlfr_core/place.odb LAYOUT_DUMP=build/mlfr_core/place.dump openroad -no_init -exit scripts/layout_dump.tcl > build/mlfr_core/logs/picture.log
-	python3 scripts/layout_picture.py build/mlfr_core/place.dump runs/pictures/mlfr_core_place.png 700
-	LAYOUT_DB=build/mlfr_chip/4_route.odb LAYOUT_DUMP=build/mlfr_chip/route.dump openroad -no_init -exit scripts/layout_dump.tcl > build/mlfr_chip/logs/picture.log
-	python3 scripts/layout_picture.py build/mlfr_chip/route.dump runs/pictures/mlfr_chip_route.png 600
+# layout pictures of the run records, drawn from the routed databases
+pictures: build/mlfr_core/final.odb build/mlfr_chip/final.odb
+	LAYOUT_DB=build/mlfr_core/final.odb LAYOUT_DUMP=build/mlfr_core/final.dump openroad -no_init -exit scripts/layout_dump.tcl > build/mlfr_core/logs/picture.log
+	python3 scripts/layout_picture.py build/mlfr_core/final.dump runs/pictures/mlfr_core_route.png 700
+	LAYOUT_DB=build/mlfr_chip/final.odb LAYOUT_DUMP=build/mlfr_chip/final.dump openroad -no_init -exit scripts/layout_dump.tcl > build/mlfr_chip/logs/picture.log
+	python3 scripts/layout_picture.py build/mlfr_chip/final.dump runs/pictures/mlfr_chip_final.png 600

@@ -16,15 +16,17 @@ set grt_congestion_iterations 10
 # overflow outside the macros up to this many tracks is left to the detailed router; ten iterations left 986
 # after the descriptor was moved, at the channel mouths on the column's right edge
 set grt_overflow_outside 1500
-set route_threads 10
+set route_threads 14
 # the read data leaves the channels to the right on Metal3 and Metal5, so Metal3 keeps more of its tracks than
 # Metal2, which carries the pins
 set grt_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 # decap cells fill the rows where they fit, because the block covers most of the die and plain filler leaves
 # Activ and GatPoly under the kit's density minimums (35% and 15%) across the chip
 set route_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_end_iteration 20
-set route_antenna_rounds 1
+# the first pass stops the detailed router after five iterations and repairs no antenna after it, since on
+# this congested block the first iteration alone took twelve minutes and left 30,077 violations
+set route_end_iteration 5
+set route_antenna_rounds 0
 
 # routed ECO
 set eco_setup_margin 0.02
