@@ -568,9 +568,8 @@ Sign-off inputs
 ---------------
 
 The sign-off configuration of mlfr_core names the flow's outputs and the same
-views. The synthesized netlist is ``build/mlfr_core/synth.v``; the placed
-database is ``build/mlfr_core/place.odb`` until the later stages write their
-own. Its modes are ``func`` (``constraints/mlfr_core.func.sdc``) and
+views. The synthesized netlist is ``build/mlfr_core/synth.v``, the layout
+``build/mlfr_core/final.odb`` and ``build/mlfr_core/final.gds``. Its modes are ``func`` (``constraints/mlfr_core.func.sdc``) and
 ``shift`` (``constraints/mlfr_core.shift.sdc``), with the port budgets of the
 table above. Each corner adds the kit's pad Liberty as an extra library,
 since the SDC drives the inputs with ``sg13g2_IOPadIn``, and the 512x64 and

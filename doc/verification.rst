@@ -549,6 +549,12 @@ scan-shift and four-state-gates also passed, in 128 s and 24 s, on a netlist
 written from the core database after clock tree synthesis, without fill cells,
 with the same chain lengths and reset control flops.
 
+On the final netlist of the routed block (``build/mlfr_core/final.v``, run
+r08 of the run records) scan-shift passed in 98 s, with chains of 7,951 flops
+and 2 lockup latches and of 7,950 flops, the same 7 reset control flops and
+5,795 reset pin nets held high, and four-state-gates passed in 20 s with no
+control output unknown. The selftests were not repeated on that netlist.
+
 The reset control flops found in the first netlist are listed below. In test mode
 each reset synchronizer passes rst_n and ignores its domain_reset input, and
 the run shows every reset pin held high while each of these flops takes both

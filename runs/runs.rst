@@ -8,8 +8,11 @@ red. Timing is at the slow corner
 (slow_1p08V_125C) with 5% derates and 0.26 ns of setup uncertainty, scan
 flops and clock gates in, ideal clocks, from the flow's own reports. Hold
 before the clock tree is shown for reference only; it is repaired with the
-tree. Area is standard-cell area after scan, macros aside. Global route and
-DRC have not been run yet, so those columns are empty.
+tree. Area is standard-cell area after scan, macros aside. From r06 on the
+clocks are propagated; r06 and r07 give the tree stage's figures at
+placement parasitics, r08 sign-off's timing of the routed block (slow corner,
+func, extracted), with global-route overflow in tracks and the detailed
+router's violations.
 
 ====== ============== ========== ========= ========= ========= ======== ===== ============== ======================================
 Run    RTL commit     Stage      WNS ns    TNS ns    Hold ns   Overflow DRC   Area um2       Decided
@@ -21,6 +24,12 @@ r02    c8c72bf        bench                                                     
 r03    c8c72bf        placement  -0.530    -6.83     -1.373                   1,437,783      link lookup registered (record r03)
 r04    1112b23        placement  -0.641    -45.7     -1.381                                   same cause, wider (record r03)
 r05    f967128        placement  -0.175    -6.145    -1.498                   1,444,714      placement milestone met (record r05)
+r06    f967128        clock tree -0.284    -18.2     0.041                                   Metal5 tree at 250 um, egress chain
+                                                                                              trimmed, fast-corner hold (record r06)
+r07    f967128        global     -0.122    -2.81     0.036     14,000 /       1,846,685      descriptor 200 um from the column,
+                      route                                    986                            routability placement (record r07)
+r08    f967128        routed     -4.855    -1,617    -0.530    1,298    135   1,846,685      first routed block, ECO not run
+                                                                                              (record r08)
 ====== ============== ========== ========= ========= ========= ======== ===== ============== ======================================
 
 r01: trial synthesis
@@ -206,3 +215,75 @@ placer diverged (GPL-0305). It is not in the flow. The global router also
 dropped the tree's double-spacing rule from one clock net at a time, running
 all its iterations again after each, on 1,254 nets, so the rules are cleared
 before global routing.
+
+r08: first routed block
+-----------------------
+
+With Metal3's adjustment lowered from 0.5 to 0.35, ten congestion
+iterations left 626 tracks of overflow inside macro outlines and 672 outside
+them, at the channel mouths on the column's right edge (2,513 and 986 at
+0.5). The repair after global routing was dropped from the stage, because
+each incremental reroute ran the congestion iterations again for over ten
+minutes. Detailed routing ran on fourteen threads for five iterations:
+
+========= ===========
+Iteration Violations
+========= ===========
+0         30,077
+1         5,768
+5         135
+========= ===========
+
+The 135 left are 99 shorts and 36 Metal spacing markers, with no unrouted
+net. Antenna repair was not run after routing (362 nets in violation by
+check_antennas). Stage times: global route 763 s, detailed route 1,488 s,
+final stage 386 s.
+
+Global-route parasitics read setup at -3.09 ns (TNS -1,120 ns) at the slow
+corner, against -0.12 ns after the tree. The worst paths carry inverters and
+buffers of drive 1 loaded with 150 to 220 fF of detoured wire (slew up to
+1.14 ns), which the dropped repair would have sized; the routed ECO stage
+(``eco.tcl``) is written for this and was not run in this pass.
+
+Sign-off of the routed block was run by group with ``signoff run
+signoff/mlfr_core.toml --only GROUP`` (timing, layout, logic, crossings),
+each into its own folder. Excerpts::
+
+    FAIL  slack        29 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -4.8552 ns, u_reorder.s4_sequence[1] to u_reorder.s5_dirty; 2375 of 33266 endpoints miss
+        fail hold/func/fast_1p32V_m40C: -0.51496 ns, u_reorder.queue_second[1] to u_buffer_manager.u_descriptor.u_macro/B_DIN[1]
+        fail hold/shift/slow_1p08V_125C: -3.2297 ns, u_ingress_fifo.pop_gray[1] to u_ingress_fifo.u_read_pointer_sync.stage_first[1]
+    FAIL  electrical   6 of 19 items passed
+        fail capacitance/func/slow_1p08V_125C: 195 pins over; worst place44912/X 915.6 fF (at most 300)
+    FAIL  clocks       13 of 19 items passed
+        fail port_skew/func/slow_1p08V_125C/clk_ingress: 0.6859 ns (at most 0.6)
+    FAIL  antenna      362 nets break an antenna rule
+    ERROR power        the parasitics do not fit the layout (instance scan_out\[0\]_scan_buffer:A not found)
+    PASS  placement, grid, macros, size, structure, equiv, crossings, corners, constrained, sdc, exceptions
+
+The egress outputs meet setup and hold in func at every corner (review
+finding R14); in shift the eg_clk output misses hold by 0.006 to 0.124 ns.
+The clock report on final.odb with the final SPEF gave insertion 2.45 to
+4.27 ns and skew 1.82 ns at the slow corner (1.23 to 2.69 ns and 1.46 ns at
+the fast one), worse than after the tree, since the clock nets were routed
+on Metal4 and Metal5 round the SRAMs. Hold cells are 0.69% of cell area and
+utilization 55.66%. The scan shift simulation passed on final.v, and the
+four-state run passed with final.v inside the chip RTL. Flat timing of the
+chip over both final netlists gave func slow setup -3.98 ns and hold
+-0.45 ns. The chip's own sign-off groups gave placement, macros, grid,
+routing, antenna, power, IR, crossings, corners, constrained, sdc,
+exceptions and clocks passing; slack fails only on the scan inputs into the
+block and electrical only on the spi_miso pad.
+
+Not run in this pass: the routed ECO, antenna repair after routing, DRC and
+LVS to the end at either level, gatesim, the whole ``signoff run`` of each
+level, and ``make signoff`` from a clean checkout.
+
+.. image:: pictures/mlfr_core_route.png
+   :width: 500
+
+The chip on the routed block's views (die 3232.48 um, pads in brown, signal
+pins in red, the block in blue):
+
+.. image:: pictures/mlfr_chip_final.png
+   :width: 400

@@ -1,5 +1,6 @@
 include = "signoff/mlfr_chip.limits.toml"
 design = "design.json"
+patience = 4
 
 # the block's Liberty views, which -D core_views=FOLDER can point at interim ones; its abstract is the chip flow's
 # copy with the pins' antenna areas
@@ -80,6 +81,12 @@ reason = "the chip reset reaches only the block, whose reset synchronizers and t
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test pins, held by case analysis in each mode"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in[0]", "scan_in[1]"]
+to = ["u_core.scan_in"]
+reason = "scan data, which the block's first scan flops take only with scan_en high in shift; in func no register's data input sees it"
 
 # each core supply pad where its feed leaves its inner supply pin, for the die of 3232.48 um
 [power]

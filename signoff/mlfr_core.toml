@@ -1,5 +1,6 @@
 include = "signoff/mlfr_core.limits.toml"
 design = "designs/mlfr_core.json"
+patience = 4
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -96,3 +97,40 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock branch"
+
+# clock-domain crossings, as the control document describes them (sections Ingress FIFO, SPI and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.overflow_toggle", "u_ingress_fifo.pop_binary[8]", "u_ingress_fifo.pop_gray", "u_ingress_fifo.u_write_pointer_sync.d", "u_spi.acknowledge_toggle", "u_spi.request_toggle"]
+reason = "FIFO pointers in Gray code with the wrap bit, and the SPI and overflow toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["spi_miso", "spi_miso_en", "u_spi.*"]
+reason = "the SPI shift logic is reset by rst_n or spi_cs_n high without a synchronizer; spi_sclk is idle while either is asserted, so the release is timed to spi_sclk (interface manual, SPI)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ingress_reset", "u_ingress_reset.release_n"]
+reason = "rst_n and the ingress reset are asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in test every register is reset by rst_n alone, which is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.read_hold", "u_spi.hold_data", "u_spi.hold_write", "u_spi.hold_address"]
+to = ["u_spi.read_buffer", "register_write_data", "register_write", "register_address"]
+reason = "SPI words held stable until the synchronized request or acknowledge toggle enables their capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.row[*].entry"]
+to = ["fifo_data", "fifo_eof", "fifo_err", "fifo_sof"]
+reason = "FIFO rows written in clk_ingress and read in clk_core only behind the synchronized write pointer"
