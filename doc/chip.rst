@@ -588,3 +588,21 @@ Not yet run: the chip on the block's final views and GDS, and with them
 timing with the block's Liberty, power, the drop and current density of the
 chip grid, the stricter antenna deck and DRC over the block's layout, LVS and
 the whole sign-off of mlfr_chip.
+
+On the routed block
+~~~~~~~~~~~~~~~~~~~
+
+``make chip-gds`` then ran on the routed block's views
+(build/mlfr_core/views, run r08 of the run records) and its final GDS, in
+11.5 minutes, most of them in the kit's metal filler. check_gds.py found the
+2,394 vias of the DEF in the GDS, the seal ring and the fill. Sign-off by
+group (``signoff run signoff/mlfr_chip.toml --only timing``, ``layout``,
+``logic`` and ``crossings``, each into its own folder) passed placement,
+macros, grid, routing, antenna, power, IR, crossings, size, structure,
+equivalence, the RTL check, corners, parasitics, clocks, constrained, sdc and
+exceptions. Slack failed only from scan_in[0] and scan_in[1] into the block in
+func (setup -0.27 ns, hold -0.21 ns at the slow corner), which the block's
+timing model relates to the clock of the first scan flop of each chain, and
+electrical only on spi_miso (10,250 fF). The TopMetal2 check on final.gds
+found no violation among 106 polygons. DRC, LVS and the chip's level check
+were not run on this layout.

@@ -36,10 +36,10 @@ and coverage figures are from `make ci` on a clean clone.
 | Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 4.27 ns at slow (2.45 to 3.88 ns flops, 3.70 to 4.27 ns clk_egress), 2.69 ns at fast | clock report, final.odb with final.spef | open |
 | Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | 1.82 ns slow, 1.46 ns fast (0.98 and 0.80 ns after the tree, placement parasitics) | clock report | open |
 | Clock report per sink group at both corners | present | written, fails on the two rows above | `make clock-report` | met |
-| Hold buffers | < 10% of cell area | 0.69% (784 delay cells, 12,802 um2) | `make hold-share` on final.odb | met |
+| Hold buffers | < 10% of cell area | 0.69% in the block (784 delay cells, 12,802 um2), 0.69% with the chip's cells | `make hold-share`, `hold-share-chip` | met |
 | Static IR drop | 2% block, 1% chip | chip 1% met by signoff ir; block not measured, its power run stops on two buffer names | signoff --only layout | open |
 | Grid within the DC current limits of the LEF | met | not run on the routed block (no ir folder) | `make ir-em` | open |
-| TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no miss on the chip's database, 22,980 facing pairs | chip flow | met on the database |
+| TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation on the chip's final GDS (106 TopMetal2 polygons, 102 wider than 5 um) and on its database (22,980 facing pairs) | `make tm2-spacing`, chip flow | met |
 | Core utilization | 53% | 55.66% (cells 1,846,685 um2, macros 1,492,577 um2, core 2449.44 um) | `make utilization` on final.odb | over |
 | Routing | no violation, no open | 135 violations (99 shorts, 36 spacing), 0 unrouted nets after 5 iterations | block flow r08 | open |
 | Antennas | none | block 362 nets; chip clean | signoff --only layout | open |
