@@ -21,7 +21,7 @@ table below says.
 ## Targets
 
 Figures are from this pass, runs r06 to r08 in runs/runs.rst, on the frozen RTL
-of f967128 and the flow of the commit that lands with this README: the
+of f967128 and the flow of commit 5d53223, from which the routed block and the chip were built: the
 block's own reports, the project's checks on the final databases, and
 `signoff run --only` by group (timing, layout, logic, crossings) on the
 routed block and the chip. The whole `signoff run` of either level, and
