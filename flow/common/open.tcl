@@ -175,6 +175,34 @@ proc check_macros {report} {
     }
 }
 
+# setup and hold at each corner, a line per corner, written to a report and printed
+proc report_corner_slack {report corners} {
+    set stream [open $report w]
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        puts $stream [format "%s setup_wns_ns %.3f tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+    close $stream
+    set stream [open $report]
+    puts [read $stream]
+    close $stream
+}
+
+# markers in a detailed router's report; a report that was not written holds none
+proc count_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    return [regexp -all {violation type} $text]
+}
+
 proc stage_done {name started} {
     set seconds [expr {[clock seconds] - $started}]
     puts [format "FLOW %s done in %d s" $name $seconds]

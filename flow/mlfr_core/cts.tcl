@@ -107,15 +107,7 @@ write_db $build/cts.odb
 
 # timing at both corners with the tree propagated, placement parasitics
 estimate_parasitics -placement
-set stream [open $reports/cts_timing.txt w]
-foreach corner {slow fast} {
-    puts $stream [format "%s setup_wns_ns %.3f tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]
-}
-close $stream
+report_corner_slack $reports/cts_timing.txt {slow fast}
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/cts_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -scenes fast -fields {slew cap fanout} -digits 3 > $reports/cts_hold_paths.txt
 report_clock_skew -digits 3 > $reports/cts_skew.txt
@@ -126,9 +118,6 @@ sta::with_output_to_variable area {
 set stream [open $reports/cts_area.txt w]
 puts $stream $area
 puts $stream "hold buffers [llength [get_cells -quiet hold*]]"
-close $stream
-set stream [open $reports/cts_timing.txt]
-puts [read $stream]
 close $stream
 
 stage_done cts $started

@@ -9,20 +9,21 @@ read_checkpoint $build/grt.odb $design
 read_guides $build/grt.guide
 set_routing_layers -signal $place_routing_layers
 
-detailed_route -output_drc $reports/drt_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set route_arguments [list -output_drc $reports/drt_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+detailed_route {*}$route_arguments
 
 # a diode round reroutes only the nets it touches
 for {set round 0} {$round < $route_antenna_rounds} {incr round} {
     if {![check_antennas -report_file $reports/drt_antennas_$round.txt]} break
     repair_antennas sg13g2_antennanp -iterations 1
     global_connect
-    detailed_route -output_drc $reports/drt_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    detailed_route {*}$route_arguments
 }
 check_antennas -report_file $reports/drt_antennas.txt
 
 write_db $build/route.odb
 
-set markers [expr {[file exists $reports/drt_drc.rpt] ? [regexp -all {violation type} [exec cat $reports/drt_drc.rpt]] : 0}]
+set markers [count_markers $reports/drt_drc.rpt]
 # violations left here are judged by sign-off's deck, and an ECO stage works on this database
 set stream [open $reports/drt_result.txt w]
 puts $stream "violations $markers"

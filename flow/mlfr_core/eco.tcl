@@ -60,7 +60,7 @@ write_db $build/eco.odb
 extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
 puts $stream [format "after setup_wns_ns %.3f tns_ns %.3f, %d nets routed again" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [dict size $touched]]
-set markers [expr {[file exists $reports/eco_drc.rpt] ? [regexp -all {violation type} [exec cat $reports/eco_drc.rpt]] : 0}]
+set markers [count_markers $reports/eco_drc.rpt]
 puts $stream "violations $markers"
 close $stream
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/eco_setup_paths.txt

@@ -71,7 +71,6 @@ if {$outside > $grt_overflow_outside} {
 }
 
 check_placement -verbose -report_file_name $reports/grt_check.txt
-global_connect
 
 # filler before detailed routing, so that the router sees the rows closed
 filler_placement $route_fill_cells
@@ -82,22 +81,10 @@ write_guides $build/grt.guide
 write_db $build/grt.odb
 
 estimate_parasitics -global_routing
-set stream [open $reports/grt_timing.txt w]
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $stream [format "%s setup_wns_ns %.3f tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
-close $stream
+report_corner_slack $reports/grt_timing.txt {slow fast}
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/grt_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -scenes fast -fields {slew cap fanout} -digits 3 > $reports/grt_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
 check_antennas -report_file $reports/grt_antennas.txt
-set stream [open $reports/grt_timing.txt]
-puts [read $stream]
-close $stream
 
 stage_done grt $started
