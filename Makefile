@@ -27,32 +27,40 @@ check-early: core-gpl chip-synth
 	signoff run signoff/mlfr_core.toml --early build/mlfr_core/gpl.odb
 	signoff run signoff/mlfr_chip.toml --early build/mlfr_chip/synth.v
 
-# every level built to its GDS and views, then the command at both levels and the project's own checks on the
-# final layouts. Each step's verdict goes to build/signoff_summary.txt and a failed step fails the target.
+# every level built to its GDS and views, then the command at both levels side by side and the project's own checks
+# on the final layouts. Each step's verdict goes to build/signoff_summary.txt and a failed step fails the target.
 SIGNOFF_SUMMARY := build/signoff_summary.txt
+SIGNOFF_JOBS ?= 7
 SIGNOFF_FINAL := CLOCK_ODB=build/mlfr_core/final.odb CLOCK_SPEF=build/mlfr_core/final.spef \
 	HOLD_ODB=build/mlfr_core/final.odb HOLD_CHIP_ODB=build/mlfr_chip/final.odb UTIL_ODB=build/mlfr_core/final.odb
-SIGNOFF_STEPS := signoff-core signoff-chip scan-shift scan-shift-selftest four-state four-state-selftest \
+SIGNOFF_STEPS := scan-shift scan-shift-selftest four-state four-state-selftest \
 	four-state-gates four-state-gates-selftest clock-report hold-share hold-share-chip utilization ir-em ir-em-chip \
 	tm2-spacing layout-selftests flat-timing flat-timing-selftest
 
 signoff: core-gds core-views chip-gds
 	@mkdir -p build; : > $(SIGNOFF_SUMMARY); failed=0; started=$$(date +%s); \
+	for level in core chip; do \
+		{ $(MAKE) --no-print-directory signoff-$$level > build/signoff_$$level.out 2>&1; echo $$? > build/signoff_$$level.status; } & \
+	done; wait; \
+	for level in core chip; do \
+		tail -3 build/signoff_$$level.out; \
+		if [ "$$(cat build/signoff_$$level.status)" = 0 ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+		echo "$$verdict signoff-$$level" >> $(SIGNOFF_SUMMARY); \
+	done; \
+	echo "sign-off took $$(( $$(date +%s) - started )) s" >> $(SIGNOFF_SUMMARY); \
 	for step in $(SIGNOFF_STEPS); do \
 		if $(MAKE) --no-print-directory $$step $(SIGNOFF_FINAL); then verdict=pass; else verdict=FAIL; failed=1; fi; \
 		echo "$$verdict $$step" >> $(SIGNOFF_SUMMARY); \
 	done; \
-	echo "checks took $$(( $$(date +%s) - started )) s" >> $(SIGNOFF_SUMMARY); \
+	echo "sign-off and checks took $$(( $$(date +%s) - started )) s" >> $(SIGNOFF_SUMMARY); \
 	cat $(SIGNOFF_SUMMARY); exit $$failed
 
-# the command's verdict line is kept beside its report
+# the command exits 0 on PASS and OPEN only, which pipefail passes on
 signoff-core:
-	signoff run signoff/mlfr_core.toml | tee build/signoff_core.log
-	@tail -1 build/signoff_core.log | grep -q "^SIGNOFF \(PASS\|OPEN\)"
+	signoff run signoff/mlfr_core.toml -j $(SIGNOFF_JOBS) | tee build/signoff_core.log
 
 signoff-chip:
-	signoff run signoff/mlfr_chip.toml | tee build/signoff_chip.log
-	@tail -1 build/signoff_chip.log | grep -q "^SIGNOFF \(PASS\|OPEN\)"
+	signoff run signoff/mlfr_chip.toml -j $(SIGNOFF_JOBS) | tee build/signoff_chip.log
 
 # layout pictures of the run records, drawn from the routed databases
 pictures: build/mlfr_core/final.odb build/mlfr_chip/final.odb

@@ -252,7 +252,7 @@ proc scan_loads {net {inverted 0} {depth 0}} {
         set inst [$term getInst]
         set pin [[$term getMTerm] getName]
         set master [[$inst getMaster] getName]
-        if {$pin eq "SCD" || ($pin eq "D" && $master eq $::scan_lockup_latch) || ($pin eq "A" && [string match *scan_buffer [$inst getName]])} {
+        if {$pin eq "SCD" || ($pin eq "D" && $master eq $::scan_lockup_latch) || ($pin eq "A" && [string match scan_out_*_buffer [$inst getName]])} {
             if {!$inverted} {
                 lappend found $term
             }

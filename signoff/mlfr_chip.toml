@@ -92,3 +92,7 @@ reason = "scan data, which the block's first scan flops take only with scan_en h
 [power]
 sources.VDD = [["TopMetal2", 289.24, 2071.24], ["TopMetal2", 1551.24, 2943.24], ["TopMetal2", 1681.24, 289.24]]
 sources.VSS = [["TopMetal2", 309.24, 1421.24], ["TopMetal2", 2923.24, 2071.24], ["TopMetal1", 1941.24, 2923.24]]
+
+# the release leaves the extra rules out above 10,000 cells, and they take over an hour at this size
+[decks]
+extra_rules = false

@@ -134,3 +134,7 @@ scheme = "qualified"
 from = ["u_ingress_fifo.row[*].entry"]
 to = ["fifo_data", "fifo_eof", "fifo_err", "fifo_sof"]
 reason = "FIFO rows written in clk_ingress and read in clk_core only behind the synchronized write pointer"
+
+# the release leaves the extra rules out above 10,000 cells, and they take over an hour at this size
+[decks]
+extra_rules = false

@@ -18,18 +18,6 @@ set_routing_layers -signal $place_routing_layers -clock $cts_routing_layers
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# no repair after global routing: on this congested block each incremental reroute ran the congestion
-# iterations again for over ten minutes. Setup waits for the routed ECO, hold stays with the fast-corner stage,
-# and antennas are repaired after detailed routing.
-
-# the tree builder gives 1,254 clock nets a double-spacing rule, and the global router drops such rules one net
-# at a time where it cannot meet them, running all its congestion iterations again after each
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-
 pin_access
 file delete -force $reports/grt_congestion.rpt
 global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $reports/grt_congestion.rpt \
@@ -70,7 +58,24 @@ if {$outside > $grt_overflow_outside} {
     flow_fail "global route: overflow $outside outside the macros, see $reports/grt_congestion.rpt"
 }
 
-check_placement -verbose -report_file_name $reports/grt_check.txt
+# repair on global-route parasitics. Nets that cross the data column or leave the channels are detoured
+# round the SRAMs, and the placement estimate left single gates driving them (up to 0.2 pF and 5 ns of slew).
+# The resizer reroutes each net it changes, and one incremental pass follows the legalised cells.
+estimate_parasitics -global_routing
+report_corner_slack $reports/grt_unrepaired.txt {slow fast}
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_last_gasp
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_incremental.rpt
+
+# diodes where the global routes break the antenna ratio; each round reroutes the nets it touched
+repair_antennas sg13g2_antennanp -iterations $grt_antenna_iterations -ratio_margin $grt_antenna_margin -allow_congestion
+global_connect
+
+if {[catch {check_placement -verbose -report_file_name $reports/grt_check.txt} message]} {
+    flow_fail "global route: cells are not legal ($message), see $reports/grt_check.txt"
+}
 
 # filler before detailed routing, so that the router sees the rows closed
 filler_placement $route_fill_cells

@@ -20,13 +20,17 @@ set route_threads 14
 # the read data leaves the channels to the right on Metal3 and Metal5, so Metal3 keeps more of its tracks than
 # Metal2, which carries the pins
 set grt_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+set grt_slew_margin 20
+set grt_cap_margin 20
+set grt_setup_margin 0.1
+set grt_antenna_iterations 3
+set grt_antenna_margin 10
 # decap cells fill the rows where they fit, because the block covers most of the die and plain filler leaves
 # Activ and GatPoly under the kit's density minimums (35% and 15%) across the chip
 set route_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-# the first pass stops the detailed router after five iterations and repairs no antenna after it, since on
-# this congested block the first iteration alone took twelve minutes and left 30,077 violations
-set route_end_iteration 5
-set route_antenna_rounds 0
+# the router's first iteration alone takes about twelve minutes on this block, and five left 135 violations
+set route_end_iteration 20
+set route_antenna_rounds 1
 
 # routed ECO
 set eco_setup_margin 0.02

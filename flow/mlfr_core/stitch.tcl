@@ -158,7 +158,8 @@ proc drive_port {port net} {
             odb::dbInst_destroy $driver
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${port}_scan_buffer"]
+    # the name holds no bracket, since the power and parasitics tools read one in an instance name as a bus index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "[string map {[ _ ] {}} $port]_buffer"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $port_net
     set pin [[lindex [$bterm getBPins] 0] getBBox]
