@@ -58,8 +58,15 @@ $(CORE_BUILD)/place.odb: $(CORE_BUILD)/gpl.checked $(CORE_FLOW)/place.tcl
 $(CORE_BUILD)/cts.odb: $(CORE_BUILD)/place.odb $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,cts,openroad -no_init -exit $(CORE_FLOW)/cts.tcl)
 
-$(CORE_BUILD)/hold.odb: $(CORE_BUILD)/cts.odb $(CORE_FLOW)/hold.tcl $(CORE_FLOW)/settings_route.tcl
-	$(call core_run,hold,openroad -no_init -exit $(CORE_FLOW)/hold.tcl)
+# hold at the fast corner, then at the slow one, each mode in a session of its own
+define core_hold
+$(CORE_BUILD)/$(4): $(CORE_BUILD)/$(3) $(CORE_FLOW)/hold.tcl $(CORE_FLOW)/settings_route.tcl
+	$$(call core_run,hold_$(1)_$(2),HOLD_CORNER=$(1) HOLD_MODE=$(2) HOLD_INPUT=$(3) HOLD_OUTPUT=$(4) openroad -no_init -exit $(CORE_FLOW)/hold.tcl)
+endef
+$(eval $(call core_hold,fast,func,cts.odb,hold_fast_func.odb))
+$(eval $(call core_hold,fast,shift,hold_fast_func.odb,hold_fast_shift.odb))
+$(eval $(call core_hold,slow,func,hold_fast_shift.odb,hold_slow_func.odb))
+$(eval $(call core_hold,slow,shift,hold_slow_func.odb,hold.odb))
 
 $(CORE_BUILD)/grt.odb: $(CORE_BUILD)/hold.odb $(CORE_FLOW)/grt.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,grt,openroad -no_init -exit $(CORE_FLOW)/grt.tcl)

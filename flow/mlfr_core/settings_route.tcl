@@ -9,7 +9,7 @@ set cts_wire_layer Metal5
 set cts_trim_step 0.11
 set cts_hold_margin 0.03
 set cts_hold_buffer_percent 15
-set hold_fast_margin 0.08
+set hold_margins {fast 0.08 slow 0.05}
 
 # routing
 set grt_congestion_iterations 10
