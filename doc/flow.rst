@@ -24,9 +24,10 @@ core-gpl        ``gpl.tcl``, ``stitch.tcl``,      ``pdn.odb``     ``gpl.odb``   
 core-place      ``place.tcl``                     ``gpl.odb``     ``place.odb``              an illegal cell or macro, an
                                                                                              unconnected supply
 core-cts        ``cts.tcl``                       ``place.odb``   ``cts.odb``                an illegal cell, an unconnected supply
-core-hold       ``hold.tcl``                      ``cts.odb``     ``hold.odb``               an illegal cell
-core-grt        ``grt.tcl``                       ``hold.odb``    ``grt.odb``, ``grt.guide`` overflow outside a macro, an unconnected
-                                                                                             supply
+core-hold       ``hold.tcl``, four sessions       ``cts.odb``     ``hold_*.odb``,            an illegal cell
+                                                                  ``hold.odb``
+core-grt        ``grt.tcl``                       ``hold.odb``    ``grt.odb``, ``grt.guide`` overflow outside a macro, an illegal
+                                                                                             cell, an unconnected supply
 core-route      ``drt.tcl``                       ``grt.odb``     ``route.odb``              (counts violations and open nets)
 core-eco        ``eco.tcl``                       ``route.odb``   ``eco.odb``                (reports slack before and after)
 core-final      ``final.tcl``                     ``route.odb``   ``final.odb``, ``.def``,   an unconnected supply
@@ -44,8 +45,8 @@ stopped it. The settings of every stage are in ``flow/mlfr_core/settings.tcl``,
 the kit's views in ``flow/common/kit.tcl`` and the procedures that several
 stages share (reading views and constraints, the checks) in
 ``flow/common/open.tcl``; the clock tree and routing stages take theirs from
-``flow/mlfr_core/settings_route.tcl``. OpenROAD runs on six threads (ten in
-detailed routing and the ECO), Yosys and ABC on one.
+``flow/mlfr_core/settings_route.tcl``. OpenROAD runs on six threads (fourteen
+in detailed routing and the ECO), Yosys and ABC on one.
 
 Views
 -----
@@ -233,7 +234,8 @@ Clock tree
 The tree is built by the tree builder from the clk pin, with an
 ``sg13g2_buf_16`` root by the pin, ``sg13g2_buf_4``, ``_8`` and ``_16`` in the
 tree, leaves clustered by eight (the kit's fanout limit) within 60 um, and
-buffers 250 um apart on Metal4 and Metal5. Those two layers have about a
+buffers 250 um apart on Metal4 and Metal5, with the default routing rule
+(``-apply_ndr none``). Those two layers have about a
 quarter of the platform's mean wire resistance, so the tree's wires are
 estimated on Metal5 and the global router keeps clock nets on them. At the
 stock spacing of 100 um with the platform's mean wire the flops were reached
@@ -260,35 +262,49 @@ test_mode keeps its functional value from here on. With it free, the flow
 repaired the paths from the test_mode port into the reset pins as if they
 were timed, which they are not in any mode.
 
-Hold at the fast corner
+Hold by corner and mode
 -----------------------
 
 With the slow and fast corners loaded in one session, the divided egress
 clock and the forwarded eg_clk carry the slow corner's latency up to their
 gate at the fast corner too. The egress outputs then read 1.8 ns short of
 hold, where a session of the fast corner alone, as sign-off times it, finds
-0.2 ns. The hold stage (``hold.tcl``, ``hold.odb``) therefore repairs hold
-with the fast corner alone, with a margin of 0.08 ns, and global routing
-repairs no hold of its own.
+0.2 ns. The hold stage therefore runs ``hold.tcl`` four times, each session
+with one corner and one mode: fast func, fast shift, slow func and slow
+shift, with margins of 0.08 ns at fast and 0.05 ns at slow
+(``reports/hold_CORNER_MODE.txt``). The last session writes ``hold.odb``.
+The shift sessions repair the scan paths between the clock trees of the
+four domains, which meet only in test. Both modes as scenes of one session
+were tried and dropped, because the port budgets of the SDC are computed when
+it is read, before any scene exists, and moved the input paths by 0.6 ns.
+Global routing repairs no hold of its own.
 
 Routing
 -------
 
 Global routing (``grt.tcl``) runs on Metal2 to Metal5 with the platform's
-track pitches, a resource adjustment of 0.65 on Metal2, 0.5 on Metal3 and
+track pitches, a resource adjustment of 0.65 on Metal2, 0.35 on Metal3 and
 0.15 above, and ten congestion iterations. The global router counts no
 vertical track over the SRAMs. Their Metal4 obstructions are stripes 2.29 um
 wide every 5.62 um, which leave tracks between them that the detailed router
 can use, but the global router blocks the whole gcell. Overflow inside a
 macro's outline is therefore written to ``reports/grt_overflow.txt`` and
-passed on, and any overflow outside a macro stops the flow. The stage then
-repairs slew and capacitance on global-route parasitics, places antenna
-diodes, and fills the rows with decap and filler cells before detailed
-routing, because the block covers most of the die and plain filler would
-leave the chip's Activ and GatPoly below the kit's density minimums.
+passed on, and overflow outside the macros over 1,500 tracks stops the
+flow.
 
-Detailed routing (``drt.tcl``) runs on ten threads for at most 64
-iterations, followed by up to two rounds of antenna repair, and writes
+Nets that cross the data column, or leave its channels, are detoured round
+the SRAMs, and the placement estimate had left single small gates driving
+them (up to 0.2 pF and 5 ns of slew, -3.09 ns of setup in r08). The stage
+therefore repairs slew and capacitance with a margin of 20%, then setup with
+a margin of 0.1 ns, on global-route parasitics. The resizer reroutes each net
+that it changes; the cells are then legalised and their nets rerouted
+incrementally. Antenna diodes follow, in up to three rounds with a ratio
+margin of 10%. Last, the rows are filled with decap and filler cells before
+detailed routing, because the block covers most of the die and plain filler
+would leave the chip's Activ and GatPoly below the kit's density minimums.
+
+Detailed routing (``drt.tcl``) runs on fourteen threads for at most 20
+iterations, followed by one round of antenna repair, and writes
 ``route.odb`` with the count of violations and unrouted nets in
 ``reports/drt_result.txt``. Violations that are left are judged by
 sign-off's checks.

@@ -12,10 +12,15 @@ set_routing_layers -signal $place_routing_layers
 set route_arguments [list -output_drc $reports/drt_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 detailed_route {*}$route_arguments
 
-# a diode round reroutes only the nets it touches
+write_db $build/route_main.odb
+
+# a diode round reroutes only the nets it touches. The rows were filled before routing, so the fill comes out
+# while the diodes are placed and goes back in after.
 for {set round 0} {$round < $route_antenna_rounds} {incr round} {
     if {![check_antennas -report_file $reports/drt_antennas_$round.txt]} break
+    remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement $route_fill_cells
     global_connect
     detailed_route {*}$route_arguments
 }
