@@ -31,6 +31,8 @@ check-early: core-gpl chip-synth
 # on the final layouts. Each step's verdict goes to build/signoff_summary.txt and a failed step fails the target.
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 SIGNOFF_JOBS ?= 7
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, whose figures the record check holds the next runs to
+SIGNOFF_ARGS ?=
 SIGNOFF_FINAL := CLOCK_ODB=build/mlfr_core/final.odb CLOCK_SPEF=build/mlfr_core/final.spef \
 	HOLD_ODB=build/mlfr_core/final.odb HOLD_CHIP_ODB=build/mlfr_chip/final.odb UTIL_ODB=build/mlfr_core/final.odb
 SIGNOFF_STEPS := scan-shift scan-shift-selftest four-state four-state-selftest \
@@ -57,10 +59,10 @@ signoff: core-gds core-views chip-gds
 
 # the command exits 0 on PASS and OPEN only, which pipefail passes on
 signoff-core:
-	signoff run signoff/mlfr_core.toml -j $(SIGNOFF_JOBS) | tee build/signoff_core.log
+	signoff run signoff/mlfr_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_core.log
 
 signoff-chip:
-	signoff run signoff/mlfr_chip.toml -j $(SIGNOFF_JOBS) | tee build/signoff_chip.log
+	signoff run signoff/mlfr_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_chip.log
 
 # layout pictures of the run records, drawn from the routed databases
 pictures: build/mlfr_core/final.odb build/mlfr_chip/final.odb

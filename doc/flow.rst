@@ -29,7 +29,8 @@ core-hold       ``hold.tcl``, four sessions       ``cts.odb``     ``hold_*.odb``
 core-grt        ``grt.tcl``                       ``hold.odb``    ``grt.odb``, ``grt.guide`` overflow outside a macro, an illegal
                                                                                              cell, an unconnected supply
 core-route      ``drt.tcl``                       ``grt.odb``     ``route.odb``              (counts violations and open nets)
-core-eco        ``eco.tcl``                       ``route.odb``   ``eco.odb``                (reports slack before and after)
+core-eco        ``eco_repair.tcl``, ``eco.tcl``   ``route.odb``   ``eco.odb``                an illegal cell, a router stop
+                                                                                             (reports slack per corner and mode)
 core-final      ``final.tcl``                     ``route.odb``   ``final.odb``, ``.def``,   an unconnected supply
                                                   or ``eco.odb``  ``.v``, ``.spef``
 core-gds        flow's ``def2stream.py``          ``final.def``   ``final.gds``              a cell without layout
@@ -312,11 +313,39 @@ sign-off's checks.
 Routed ECO
 ----------
 
-``eco.tcl`` repairs setup on the routed database at the slow corner with
-extracted parasitics. It only resizes cells and swaps pins, so that the rows
-keep their order, destroys the wires of every net on a cell that moved or
-changed, and routes those nets again incrementally. It writes ``eco.odb``,
-and the final stage takes that database when ``CORE_ROUTED=eco.odb``.
+The routed ECO repairs the routed block in sessions of one corner and one
+mode, as the hold stage does, and routes once at the end. ``eco_repair.tcl``
+first extracts ``route.odb`` once per corner with the platform's rules, its
+capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off's corners
+are, and writes ``route_slow.spef`` and ``route_fast.spef``. The repair
+sessions then read those files, since extraction rewrites the wires of a
+database in an order that the router later reads as non-orthogonal
+(DRT-1010), and no database is written after an extraction.
+
+=============== ======== ======= ======================================================
+Session         Corner   Mode    Work
+=============== ======== ======= ======================================================
+setup           slow     func    slew and capacitance with a margin of 20%, then setup
+hold            fast     func    hold, keeping 4.5 ns of fast setup slack in place of
+                                 the slow corner's
+hold            fast     shift   hold, the same
+hold            slow     func    hold, keeping 0.05 ns of setup slack
+hold            slow     shift   hold, the same
+sizing          slow     func    setup by sizing and pin swaps, the hold cells untouched
+=============== ======== ======= ======================================================
+
+Where ``repair_timing`` leaves a hold endpoint (RSZ-0064), a
+``sg13g2_dlygate4sd3_1`` goes in front of the pin if its setup slack allows.
+Cells that a session does not change are locked while the new ones are
+legalised, every net whose pins, cells or places changed loses its wires and
+is routed globally, and the list of such nets is passed on. ``eco.tcl`` then
+fills the rows, routes the block with the detailed router (a pin without an
+access point, DRT-1231, costs its net's wires and a new attempt, three at
+most), runs the antenna round and writes ``eco.odb`` with
+``reports/eco_result.txt``. A report session of each corner and mode follows.
+The final stage takes the ECO's database with ``CORE_ROUTED=eco.odb``; by
+default it takes ``route.odb``, since the stage has been tried only on r08's
+routed block (run r11).
 
 Final database and GDS
 ----------------------

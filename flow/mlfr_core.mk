@@ -74,8 +74,34 @@ $(CORE_BUILD)/grt.odb: $(CORE_BUILD)/hold.odb $(CORE_FLOW)/grt.tcl $(CORE_FLOW)/
 $(CORE_BUILD)/route.odb: $(CORE_BUILD)/grt.odb $(CORE_FLOW)/drt.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,drt,openroad -no_init -exit $(CORE_FLOW)/drt.tcl)
 
-$(CORE_BUILD)/eco.odb: $(CORE_BUILD)/route.odb $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/settings_route.tcl
+# routed ECO: the routed block extracted once per corner, repair sessions of one corner and one mode that edit,
+# legalise and route globally, then one detailed routing pass and a report per corner and mode
+define core_eco_spef
+$(CORE_BUILD)/route_$(1).spef: $(CORE_BUILD)/route.odb $(CORE_FLOW)/eco_repair.tcl $(CORE_FLOW)/settings_route.tcl
+	$$(call core_run,eco_route_$(1),ECO_REPAIR=report ECO_CORNER=$(1) ECO_MODE=func ECO_INPUT=route.odb openroad -no_init -exit $(CORE_FLOW)/eco_repair.tcl)
+endef
+$(eval $(call core_eco_spef,slow))
+$(eval $(call core_eco_spef,fast))
+
+define core_eco
+$(CORE_BUILD)/$(5): $(CORE_BUILD)/$(4) $(CORE_BUILD)/route_$(2).spef $(CORE_FLOW)/eco_repair.tcl $(CORE_FLOW)/settings_route.tcl
+	$$(call core_run,eco_$(1)_$(2)_$(3),ECO_REPAIR=$(1) ECO_CORNER=$(2) ECO_MODE=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) openroad -no_init -exit $(CORE_FLOW)/eco_repair.tcl)
+endef
+$(eval $(call core_eco,setup,slow,func,route.odb,eco_setup.odb))
+$(eval $(call core_eco,hold,fast,func,eco_setup.odb,eco_hold_fast_func.odb))
+$(eval $(call core_eco,hold,fast,shift,eco_hold_fast_func.odb,eco_hold_fast_shift.odb))
+$(eval $(call core_eco,hold,slow,func,eco_hold_fast_shift.odb,eco_hold_slow_func.odb))
+$(eval $(call core_eco,hold,slow,shift,eco_hold_slow_func.odb,eco_hold_slow_shift.odb))
+$(eval $(call core_eco,sizing,slow,func,eco_hold_slow_shift.odb,eco_hold.odb))
+
+CORE_ECO_REPORTS := slow_func slow_shift fast_func fast_shift
+$(CORE_BUILD)/eco.odb: $(CORE_BUILD)/eco_hold.odb $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,eco,openroad -no_init -exit $(CORE_FLOW)/eco.tcl)
+	@for run in $(CORE_ECO_REPORTS); do \
+		$(CORE_ENV) ECO_REPAIR=report ECO_CORNER=$${run%_*} ECO_MODE=$${run#*_} ECO_INPUT=eco.odb \
+			openroad -no_init -exit $(CORE_FLOW)/eco_repair.tcl > $(CORE_BUILD)/logs/eco_report_$$run.log 2>&1 || \
+			{ echo "mlfr_core: eco report $$run failed, see $(CORE_BUILD)/logs/eco_report_$$run.log"; exit 1; }; \
+	done
 
 # the routed database that the final stage takes: route.odb, or an ECO's database
 CORE_ROUTED ?= route.odb

@@ -4,65 +4,83 @@ source flow/mlfr_core/settings_route.tcl
 set started [clock seconds]
 set_thread_count $route_threads
 
-# setup at the slow corner on extracted wires, the only corner loaded so that divided clocks keep their own latency
+# one detailed routing pass serves all repair sessions. The router took 42 minutes at four threads for four
+# iterations on r08's routed block, however small the change, so the sessions only legalise their cells, route
+# the changed nets globally and list them.
 read_views $core_macros slow
-read_checkpoint $build/route.odb $design
-set ::clock_tree_built 1
-read_constraints constraints/mlfr_core.func.sdc
-set_propagated_clock [all_clocks]
-source $kit_platform/setRC.tcl
-set_routing_layers -signal $place_routing_layers -clock $cts_routing_layers
-set_dont_use $kit_dont_use
-unset_case_analysis [get_ports scan_en]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
-
-set stream [open $reports/eco_timing.txt w]
-puts $stream [format "before setup_wns_ns %.3f tns_ns %.3f" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-
-# cells only change size or swap pins, so that the rows keep their places and few nets are routed again
+read_checkpoint $build/eco_hold.odb $design
+set_routing_layers -signal $place_routing_layers
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
-detailed_placement
 
-# every net on a cell that moved or changed is routed again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+set list [open $build/eco_hold.nets]
+set changed [lsearch -all -inline -not [split [read $list] "\n"] ""]
+close $list
+
+# filler before routing, so that the router sees the rows closed, as at global route
+filler_placement $route_fill_cells
+global_connect
+if {[catch {check_placement -verbose -report_file_name $reports/eco_check.txt} message]} {
+    flow_fail "eco: cells are not legal ($message), see $reports/eco_check.txt"
+}
+
+# the router can stop with DRT-1231 on a pin without an access point, on a net that no session touched.
+# Those nets lose their wires as well and the router runs again, up to three times.
+proc route_changed {arguments log} {
+    global block
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -file $log [list detailed_route {*}$arguments]} message]} {
+            return
+        }
+        set stream [open $log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+        close $stream
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+            flow_fail "eco: detailed route stopped ($message), see $log"
+        }
+        foreach {match pin} $pins {
+            set term [$block findITerm [string map {\\ {}} $pin]]
+            set net [expr {$term eq "NULL" ? [$block findNet [string map {PIN/ {}} $pin]] : [$term getNet]}]
+            if {$net eq "NULL"} {
+                flow_fail "eco: no net found for $pin without access, see $log"
+            }
+            puts "eco: $pin has no access point, net [$net getName] is routed again"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+
+set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+route_changed $route_arguments $reports/eco_route.log
+
+# rerouted long nets can break antenna rules again. The fill comes out while the diodes are placed, as in drt.tcl.
+for {set round 0} {$round < $route_antenna_rounds} {incr round} {
+    if {![check_antennas -report_file $reports/eco_antennas_$round.txt]} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement $route_fill_cells
+    global_connect
+    route_changed $route_arguments $reports/eco_route_antennas_$round.log
 }
-global_route -end_incremental
-filler_placement $route_fill_cells
-global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
+
 write_db $build/eco.odb
 
-extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
-puts $stream [format "after setup_wns_ns %.3f tns_ns %.3f, %d nets routed again" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [dict size $touched]]
 set markers [count_markers $reports/eco_drc.rpt]
+set open_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr open_nets
+    }
+}
+set stream [open $reports/eco_result.txt w]
+puts $stream "nets routed again [llength $changed]"
 puts $stream "violations $markers"
+puts $stream "unrouted_nets $open_nets"
 close $stream
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/eco_setup_paths.txt
+puts "eco: [llength $changed] nets routed again, $markers violations, $open_nets unrouted nets"
 
 stage_done eco $started

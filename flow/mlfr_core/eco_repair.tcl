@@ -1,0 +1,221 @@
+source flow/common/open.tcl
+source flow/mlfr_core/settings.tcl
+source flow/mlfr_core/settings_route.tcl
+set started [clock seconds]
+set_thread_count $flow_threads
+
+# one corner and one mode a session, as at the hold stage. With two corners loaded the divided egress clocks
+# take the slow latency at the fast corner too, and two modes as scenes time the input ports wrongly.
+set role $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+set repair $::env(ECO_REPAIR)
+set input $build/$::env(ECO_INPUT)
+read_views $core_macros $role
+read_checkpoint $input $design
+set ::clock_tree_built 1
+read_constraints constraints/mlfr_core.$mode.sdc
+set_propagated_clock [all_clocks]
+source $kit_platform/setRC.tcl
+set_routing_layers -signal $place_routing_layers -clock $cts_routing_layers
+set_wire_rc -clock -layer $cts_wire_layer
+set_dont_use $kit_dont_use
+
+# repairs leave scan_en free in func, so that scan paths are repaired too; a report holds it as sign-off does
+if {$mode eq "func" && $repair ne "report"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# a report extracts the wires with the capacitance of sign-off's corner, its max RC at slow and min RC at fast,
+# and keeps the SPEF beside the database. Extraction rewrites every wire in the order of its tree, and the router
+# then reads some of them back as non-orthogonal (DRT-1010), so no database is written after it. Repairs read
+# the SPEF of the routed database: a net that a session changed keeps its old wire there until it is routed.
+if {$repair eq "report"} {
+    set name [file rootname [file tail $input]]_timing_${role}_$mode
+    set spef [file rootname $input]_$role.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
+    set scale [dict get $eco_rc_scale $role]
+    adjust_rc -gndc_factor $scale -cc_factor $scale
+    write_spef $spef
+} else {
+    set name eco_${repair}_${role}_$mode
+    set spef $build/route_$role.spef
+}
+read_spef $spef
+
+proc slack_line {label} {
+    return [format "%s setup_wns_ns %.3f tns_ns %.3f hold_wns_ns %.3f tns_ns %.3f setup_misses %d hold_misses %d" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+proc electrical_line {label} {
+    set counts {}
+    foreach check {max_slew max_capacitance max_fanout} {
+        sta::with_output_to_variable text [list report_check_types -$check -violators]
+        lappend counts [regexp -all {\(VIOLATED\)} $text]
+    }
+    return [format "%s slew_misses %d cap_misses %d fanout_misses %d" $label {*}$counts]
+}
+
+set stream [open $reports/$name.txt w]
+puts $stream [slack_line before]
+puts $stream [electrical_line before]
+
+# a report session ends here
+if {$repair eq "report"} {
+    close $stream
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+        > $reports/${name}_setup.txt
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+        > $reports/${name}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.txt
+    stage_done "eco report $role $mode" $started
+    exit
+}
+
+# the pins of every net, with each cell's master and place, to find the nets the repair changed
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lappend terms [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+set block [ord::get_db_block]
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins $block]
+global_route -start_incremental -allow_congestion
+
+# the resizer has no estimate of the nets it changes on a routed block (EST-0027), so repairs work on extracted
+# wires. It buffers most slew and capacitance misses so, but not every net detoured round the SRAMs (RSZ-0075).
+# Global-route parasitics would serve it, but the guides of routed nets stop its tree builder (RSZ-0074).
+if {$repair eq "setup"} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    puts $stream [electrical_line "after repair_design"]
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
+} elseif {$repair eq "sizing"} {
+    # after the hold cells, setup is won back by sizing and pin swaps alone, and the hold cells are kept as they
+    # are: sized up, a delay cell became a plain buffer and reopened hold at the fast corner
+    set_dont_touch [get_cells -quiet {hold* eco_delay_*}]
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
+} else {
+    # a session at the fast corner cannot see setup at the slow one, where each cell takes about twice as long.
+    # Hold cells there leave the fast setup slack above a margin that stands in for the slow corner's. Without
+    # it, the fast hold cells took the slow func setup of r08's routed block from -3.4 to -6.7 ns.
+    set reserve [dict get $eco_hold_setup_margins $role]
+    repair_timing -hold -hold_margin [dict get $hold_margins $role] -setup_margin $reserve \
+        -max_buffer_percent $cts_hold_buffer_percent
+
+    # repair_timing gives up on a few endpoints (RSZ-0064); a delay cell goes in front of each pin it left,
+    # where setup keeps the same margin with the cell's own delay on top
+    set inserted 0
+    set skipped {}
+    for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+        # path ends do not outlive the next timing query, so their pins are taken first
+        set misses {}
+        foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+            dict set misses [get_full_name [get_property $end endpoint]] [get_property $end slack]
+        }
+        set count 0
+        dict for {pin_name slack} $misses {
+            if {[string first / $pin_name] < 0 || [dict exists $skipped $pin_name]} continue
+            if {[get_property [get_pins $pin_name] slack_max] < $reserve + $eco_hold_cell_delay} {
+                dict set skipped $pin_name $slack
+                continue
+            }
+            incr inserted
+            incr count
+            insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin_name] \
+                -buffer_name eco_delay_${role}_${mode}_$inserted -net_name eco_delay_${role}_${mode}_net_$inserted
+        }
+        if {!$count} break
+    }
+    puts $stream "delay cells $inserted, endpoints left for want of setup slack [dict size $skipped]"
+    dict for {pin slack} $skipped {
+        puts $stream [format "  %s hold %.3f" $pin [sta::time_sta_ui $slack]]
+    }
+}
+
+# cells that the repair did not change stay where they are, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $inst_name]
+        || [dict get $masters $inst_name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose -report_file_name $reports/${name}_placement.txt} message]} {
+    flow_fail "eco $role $mode: cells are not legal ($message), see $reports/${name}_placement.txt"
+}
+
+# every net whose pins, cells or places changed loses its wires and gets a global route
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        incr added
+    }
+}
+set pins_after [net_pins $block]
+set touched {}
+dict for {net_name terms} $pins_after {
+    if {![dict exists $pins_before $net_name] || [dict get $pins_before $net_name] ne $terms} {
+        lappend touched $net_name
+    }
+}
+foreach net_name $touched {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -allow_congestion
+global_connect
+
+# the nets that await the detailed router, those of earlier sessions included
+set output $build/$::env(ECO_OUTPUT)
+set waiting {}
+set previous [file rootname $input].nets
+if {[file exists $previous]} {
+    set list [open $previous]
+    foreach net_name [split [string trim [read $list]] "\n"] {
+        if {$net_name ne "" && [$block findNet $net_name] ne "NULL"} {
+            dict set waiting $net_name 1
+        }
+    }
+    close $list
+}
+foreach net_name $touched {
+    dict set waiting $net_name 1
+}
+write_db $output
+set list [open [file rootname $output].nets w]
+puts $list [join [dict keys $waiting] "\n"]
+close $list
+
+# nets that the repair made or changed keep the parasitics of their old wires or have none, so the figures
+# after the repair are estimates until the block is routed and extracted again
+puts $stream [slack_line after]
+puts $stream [electrical_line after]
+puts $stream "cells added $added, nets changed [llength $touched], nets awaiting the router [dict size $waiting]"
+close $stream
+report_checks -path_delay [expr {$repair eq "hold" ? "min" : "max"}] -group_path_count 5 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $reports/${name}_paths.txt
+stage_done "eco $repair $role $mode" $started
