@@ -42,11 +42,13 @@ SIGNOFF_STEPS := scan-shift scan-shift-selftest four-state four-state-selftest \
 signoff: core-gds core-views chip-gds
 	@mkdir -p build; : > $(SIGNOFF_SUMMARY); failed=0; started=$$(date +%s); \
 	for level in core chip; do \
-		{ $(MAKE) --no-print-directory signoff-$$level > build/signoff_$$level.out 2>&1; echo $$? > build/signoff_$$level.status; } & \
+		rm -f build/signoff_$$level.status; \
+		{ if $(MAKE) --no-print-directory signoff-$$level > build/signoff_$$level.out 2>&1; then echo 0; else echo 1; fi \
+			> build/signoff_$$level.status; } & \
 	done; wait; \
 	for level in core chip; do \
 		tail -3 build/signoff_$$level.out; \
-		if [ "$$(cat build/signoff_$$level.status)" = 0 ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+		if [ "$$(cat build/signoff_$$level.status 2>/dev/null)" = 0 ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
 		echo "$$verdict signoff-$$level" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	echo "sign-off took $$(( $$(date +%s) - started )) s" >> $(SIGNOFF_SUMMARY); \

@@ -606,3 +606,15 @@ timing model relates to the clock of the first scan flop of each chain, and
 electrical only on spi_miso (10,250 fF). The TopMetal2 check on final.gds
 found no violation among 106 polygons. DRC, LVS and the chip's level check
 were not run on this layout.
+
+In run r10 the whole ``signoff run signoff/mlfr_chip.toml`` ran on the block of
+that run. Slack fails only on scan_in[0] and scan_in[1] into the block (setup
+-0.33 ns, hold -0.11 ns at slow) and electrical only on spi_miso. LVS passes
+everything but the block itself, which has no passing drc and lvs run of its
+own. DRC finds Activ and GatPoly below the kit's density minimums (AFil.g,
+GFil.g, and AFil.g2 in 55 windows of 800 um), all over the data column,
+because the kit's SRAM layouts hold empty bit-cell placeholders, and 7,471
+TopMetal1 fill markers (TM1Fil.c, 3 um from fill to TopMetal1) over the
+block, and 3 Metal3 fill markers (M3Fil.c) at its left edge. The
+gate-level simulation fails with the block as RTL (verification document,
+Gate-level runs).

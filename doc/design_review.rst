@@ -10,7 +10,7 @@ the verification plan (Narcissus-MLFR verification), run by
 ``signoff run --only lock,design,bench`` at both levels, where all twelve
 runs pass since the reset_steps figure was corrected (R17; eleven passed on
 4b286c3 to f2f7125). The models are those of ``make model``, and the layout
-runs are those of the run records (runs r06 to r08).
+runs are those of the run records (runs r06 to r10).
 
 Findings of the first review
 ----------------------------
@@ -57,13 +57,14 @@ R12  medium   Releases needed a queue that overflowed.     One chain per bundle 
                                                            served round robin.                          bundles draining)
 R13  medium   Halos of 40 um left no rows in the channels  Halos of about 10 um on pin faces, 80 um     placement picture and      channels placed; global route
               and made the column too tall.                channels, column of 1910.7 um.               global route overflow      overflowed over the macros and at
-                                                                                                                                   the channel mouths (runs r07, r08)
-R14  medium   eg_clk from the falling edge of clk carried  eg_clk is forwarded from a register on       sign-off timing of the     func passed at every corner (r08);
+                                                                                                                                   the channel mouths (runs r07 to
+                                                                                                                                   r10)
+R14  medium   eg_clk from the falling edge of clk carried  eg_clk is forwarded from a register on       sign-off timing of the     func passed at every corner (r10);
               the pad's rise and fall difference.          clk_core in phase with the data launch.      egress outputs             shift misses eg_clk hold by up to
-                                                                                                                                   0.18 ns
+                                                                                                                                   0.21 ns (r10)
 R15  low      SRAM clock pins carry no Liberty latency and SRAM clock pins are balanced as sinks and    clock report per sink      SRAM pins within the flops' spread;
               the SRAM hold times call for many delay      may be pulled early within the skew budget.  group, hold-cell area      not pulled early; hold cells
-              cells.                                                                                                               0.69% of cell area (r06, r08)
+              cells.                                                                                                               0.80% of cell area (r10)     
 R16  low      Counters in the bundle-state SRAM used all   Counters are flops and validity lives in     bench workload (with the   passed
               its spare slots.                             the stored mask.                             scan running)
 R17  medium   Found by the bench, not by a review: the     The interface manual gives the fifth edge,   bench reset_steps (clear   failed at f2f7125 against the

@@ -313,8 +313,21 @@ Earlier states of the RTL failed the same runs on frames released from stored
 fragments with idle cycles between bytes, on acknowledgements that did not go
 before the next data frame, on frames cut short with bytes following outside a
 frame, and on frames lost around EGRESS_RESET, so each of those checks has
-been seen to fail. No gate-level run has been made, since there is no
-netlist yet.
+been seen to fail.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+Sign-off's gatesim check runs the twelve runs on the synthesised and the
+final netlist, from three random starts of every register and from all ones.
+At mlfr_core (run r10 of the run records) all 24 items passed on the block's
+own gates. At mlfr_chip, whose netlists hold the block as RTL, none passed.
+From the random starts the first SPI read after reset returned 0000 in place
+of the ID and spi_miso was high at the fourth spi_sclk edge, before the data;
+workload, throughput, errors and resets stopped on the reorder engine's
+assertions at mlfr_reorder.v lines 1275 and 1281 from every start, all ones
+included. The register whose start decides this has not been found, and the
+item stands in tb/pending.
 
 Coverage
 ~~~~~~~~

@@ -30,6 +30,12 @@ r07    f967128        global     -0.122    -2.81     0.036     14,000 /       1,
                       route                                    986                            routability placement (record r07)
 r08    f967128        routed     -4.855    -1,617    -0.530    1,298    135   1,846,685      first routed block, ECO not run
                                                                                               (record r08)
+r09    f967128        global     -0.889    -99.5               1,298    39                   repair at global route; make signoff
+                      route                                                                   stopped in the antenna round (record r09)
+r10    f967128        routed     -2.024    -192      -0.561    1,333    437   1,863,347      hold per corner and mode; make signoff
+                                                                                              on both levels (record r10)
+r11    f967128        routed     -4.088    -207      -0.262              381                  routed ECO on r08's block, kept off by
+                      ECO                                                                     default (record r11)
 ====== ============== ========== ========= ========= ========= ======== ===== ============== ======================================
 
 r01: trial synthesis
@@ -287,3 +293,166 @@ pins in red, the block in blue):
 
 .. image:: pictures/mlfr_chip_final.png
    :width: 400
+
+r09: make signoff from a clean clone
+------------------------------------
+
+``make signoff`` was started on a clean clone of b2af278 with an empty HOME.
+That commit repairs slew, capacitance and setup on global-route parasitics,
+places antenna diodes at global route, builds the tree without routing rules,
+names the scan-out buffers without brackets, and gives the detailed router 20
+iterations and one antenna round. The placement was the same as r08's, since
+nothing before the tree had changed.
+
+================== ========
+Stage              Seconds
+================== ========
+synth              61
+scan               24
+gpl                350
+place              156
+cts                273
+hold               45
+grt                1,141
+drt (routing)      2,193
+================== ========
+
+At global route the repair found 275 slew and 93 capacitance violations and
+put 344 buffers on 333 nets; setup repair then sized 433 cells up and added
+170 buffers. Antenna repair added 315 diodes and 214 jumpers. Setup at the
+slow corner went from -3.09 ns (TNS -1,120 ns) to -0.89 ns (TNS -99.5 ns)
+after the incremental reroute, with 89 slew or capacitance pins still over,
+most of them SRAM address and data inputs (limit 0.38 ns) of the stacked
+data pairs. Detailed routing went from 31,100 violations to 39 in 20
+iterations (418 after four), against 135 after five in r08. 58 nets then
+broke an antenna rule, and the antenna round stopped the run after 4,477 s
+(DPL-0036): the rows were full of the fill placed before routing, so no
+diode could be legalised. The round now takes the fill out while it places
+the diodes; tried on r08's routed database, it placed 950 diodes and left
+no antenna violation before rerouting.
+
+r10: make signoff on the routed block
+-------------------------------------
+
+The hold stage was split into four sessions of one corner and one mode each
+(8f0a793), and the antenna round fixed (9cc6168). ``make signoff`` was then run
+at 9cc6168 in the working build, from r09's clock-tree database (the stages
+before it were unchanged), through the hold sessions, global and detailed
+routing, the final stage, the views, the chip, both levels' sign-off side by
+side and the project's checks. It was not a clean checkout.
+
+=================== ========= ========================================================
+Stage               Seconds   Result
+=================== ========= ========================================================
+hold fast func      38        -0.355 to +0.080 ns, 239 delay cells
+hold fast shift     31        -1.181 to +0.080 ns, 129 delay cells
+hold slow func      33        +0.101 ns, nothing to repair
+hold slow shift     27        +0.101 ns, nothing to repair
+grt                 1,424     overflow 654 inside macros and 679 outside; setup -3.00 to
+                              -0.63 ns (TNS -1,100 to -106 ns) at the slow corner
+drt                 3,883     31,332, then 105 after 16 iterations and 384 after 20;
+                              60 antenna nets, 150 diodes, 437 after the second pass
+final               282
+=================== ========= ========================================================
+
+At global route the repair put 334 buffers on 326 nets for 264 slew and 95
+capacitance violations, then sized 485 cells up and added 187 buffers for
+setup, and 369 antenna diodes went in. 84 pins stayed over their slew or
+capacitance limit, most of them SRAM inputs. The detailed router's count
+fell to 105 and then rose to 385 in the 17th iteration, which rips up more;
+the antenna round's second pass, which starts its iterations over, ended at
+437. r09 had reached 39 on the same kind of placement.
+
+Both levels' sign-off ran side by side, with seven cores each, in 2,276 s;
+the project's checks took 520 s more, and the whole ``make signoff`` 7,169 s
+from the start of detailed routing. Excerpts of the block's run::
+
+    OPEN  slack        28 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -2.0241 ns, u_buffer_manager.word_index_2[2] to u_egress.queue_data[3][38]; 566 of 33266 endpoints miss, by 192.2 ns in all
+        fail hold/func/slow_1p08V_125C: -0.56053 ns, u_buffer_manager.data_read_register[3][18] to data_read_register[3][16]/SCD; 155 of 33242 endpoints miss
+        fail hold/func/fast_1p32V_m40C: -0.53466 ns, u_reorder.queue_read[1] to u_buffer_manager.u_descriptor.u_macro/B_DIN[4]; 522 of 33242 endpoints miss
+        fail output_hold/shift/fast_1p32V_m40C: -0.2051 ns, eg_clk
+    OPEN  electrical   slew 106 and capacitance 110 pins over at slow; worst 3.584 ns, 530.7 fF
+    OPEN  routing      10 Metal4 and 6 Metal5 spacing, 42 Metal4 and 2 Metal5 shorts, 7 supply shorts, all near (1790, 1045) at u_data_3
+    OPEN  drc          rule/M5.b: 3 markers near (1834.56, 1060.20)
+    OPEN  lvs          1 short: VDD with VSS with net43679
+    OPEN  antenna      1 net, ratio 371.63 on Metal3
+    PASS  gatesim, mutants, rtl, equiv, structure, crossings, placement, macros, grid, corners, sdc, constrained, exceptions
+    PASS  power (97.2 mW), ir (0.20%, 2.4 mV), parasitics
+    FAIL  record       no runs/signoff.csv yet
+
+Setup at the slow corner improved from -4.86 ns to -2.02 ns and the failing
+endpoints from 2,375 to 566; typical went from +0.66 to +2.39 ns. The shift
+mode's hold at the FIFO pointer synchronizers is met (-3.23 ns in r08); the
+hold misses left are scan paths in the buffer manager and the descriptor
+SRAM's inputs, which the tree's skew after routing opens (1.81 ns at slow).
+Every routing, DRC and LVS marker of the block lies at the edge of the data
+SRAM u_data_3, where a clock net and signal nets cross its supply pins on
+Metal4 and Metal5. The power, IR and parasitics checks, which stopped on the
+bracketed buffer names in r08, pass. The chip's run passed everything but
+slack and electrical (as in r08), drc (density over the SRAMs' empty
+placeholders, fill spacing), lvs (the block counts as unchecked), levels,
+mutants (24 of 30) and gatesim, which fails on all 24 items with the block as
+RTL (verification document, Gate-level runs).
+
+``make signoff`` wrote ``pass`` for both sign-off steps into its summary
+although both had ended SIGNOFF FAIL: with the shell's errexit, a failing
+step left the background group before it wrote its status, and a status
+file of an earlier dry run was read. The recipe now writes the status in the
+branch of an ``if`` and removes old files first. Both levels failed on rows of
+tb/pending that no longer fail (parasitics, power, ir) and on the record
+check; with tb/pending brought up to date, each level was run again with
+``--record``, into build/signoff/NAME_record, which ended SIGNOFF OPEN at both
+levels (below). The clock report, current-density and flat-timing checks
+failed, as the README's table says.
+
+r11: routed ECO on r08's block
+------------------------------
+
+The routed ECO stage (``eco_repair.tcl`` and ``eco.tcl``) was tried on a copy
+of r08's ``route.odb`` on four threads, with the detailed router held to four
+iterations and no antenna round, through a wrapper that set those values. Its
+own report sessions on ``route.odb`` matched sign-off's r08 figures (setup
+-4.855 ns at slow, hold -0.530 ns slow and -0.515 ns fast in func).
+
+=================== ======== ====================================================
+Session             Seconds  Result in the session (estimated wires)
+=================== ======== ====================================================
+report slow, fast   72, 75   SPEF of each corner
+setup slow func     249      -4.855 to -3.356 ns, 3,749 to 210 misses; slew misses
+                             714 to 401, capacitance 195 to 56; 76 buffers, 747
+                             cells sized, 141 pin swaps
+hold fast func      81       -0.515 to +0.080 ns, 1,243 cells
+hold fast shift     49       -1.663 to +0.080 ns, 176 cells
+hold slow func      54       +0.25 ns, nothing to repair
+hold slow shift     49       nothing to repair
+sizing slow func    79       -3.909 to -3.620 ns
+route               2,513    16,558 to 381 violations in four iterations, 4,888
+                             nets routed again, 0 unrouted
+=================== ======== ====================================================
+
+Extracted again after the route, in one session per corner and mode:
+
+=================== ============================== ==============================
+Corner and mode     route.odb                      eco.odb
+=================== ============================== ==============================
+slow func setup     -4.855 ns, 2,376 misses        -4.088 ns, 391 misses
+slow func hold      -0.530 ns, 156 misses          +0.100 ns
+slow shift hold     -3.23 ns (sign-off)            +0.100 ns
+fast func hold      -0.515 ns, 539 misses          -0.262 ns, 20 misses
+fast shift hold     -1.66 ns (sign-off)            -0.262 ns, 20 misses
+slew, capacitance   714 and 195 at slow            537 and 84 at slow
+=================== ============================== ==============================
+
+Hold is nearly closed by the ECO. The 20 fast misses are at the descriptor
+SRAM's data inputs, where the sizing session had turned 41 delay cells into
+plain buffers; it now leaves the hold cells untouched, which was tried in a
+sizing session alone and not rerouted. Setup and slew are not: with extracted
+wires the resizer could not buffer the nets detoured round the SRAMs (EST-0027,
+RSZ-0075), and the worst slow paths end at the data SRAMs' A_DIN pins, whose
+slew reaches 2.8 ns. That is a floorplan matter, not the ECO's. Without the
+4.5 ns reserve of fast setup slack, the fast hold cells took slow setup from
+-3.4 to -6.7 ns. The stage is therefore committed, and the final stage keeps
+``route.odb`` by default. Not tried: the DRT-1231 retry, the delay-cell
+fallback, the antenna round, and the stage at 20 router iterations on
+fourteen threads.

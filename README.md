@@ -13,48 +13,48 @@ SRAM macros. It is hardened as the block `mlfr_core` inside the padded chip
 ![mlfr_core after routing](runs/pictures/mlfr_core_route.png)
 
 The design is **not signed off**. This is the first full pass: the RTL is
-frozen, and the block has been taken through the clock tree, global and
-detailed routing to a GDS; the chip flow runs on the real block outline.
-Timing, the clock tree targets and the full sign-off runs are open, as the
-table below says.
+frozen, both levels have been built to GDS, and `make signoff` has run the
+sign-off command in full at both levels with the project's own checks. Both
+levels end SIGNOFF OPEN with every failing check listed in tb/pending.
+Timing, the clock tree, routing cleanliness at one SRAM edge and the chip's
+gate-level simulation are open, as the table below says.
 
 ## Targets
 
-Figures are from this pass, runs r06 to r08 in runs/runs.rst, on the frozen RTL
-of f967128 and the flow of commit 5d53223, from which the routed block and the chip were built: the
-block's own reports, the project's checks on the final databases, and
-`signoff run --only` by group (timing, layout, logic, crossings) on the
-routed block and the chip. The whole `signoff run` of either level, and
-`make signoff` from a clean checkout, were not run in this pass; the bench
-and coverage figures are from `make ci` on a clean clone.
+Figures are from run r10 in runs/runs.rst: the frozen RTL of f967128, the
+flow of commit 9cc6168, `make signoff` in the working build from the clock
+tree on, with the whole `signoff run` of each level. The verdicts come from
+the runs with `--record` after tb/pending was brought up to date (commit
+of this README). The bench and coverage figures are also those of `make ci`.
 
 | Target | Bar | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, both modes, both corners (sign-off timing) | slack >= 0 | block: -4.86 ns func slow (2,375 endpoints); chip: -0.27 ns on scan_in only | signoff --only timing | open |
-| Hold, both modes, both corners | slack >= 0 | block: -0.53 ns func, -3.23 ns shift at the ingress pointer synchronizers; chip: -0.21 ns on scan_in only | signoff --only timing | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | block: 714 slew and 195 capacitance misses at slow; chip: spi_miso pad at 10.25 pF | signoff --only timing | open |
-| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 4.27 ns at slow (2.45 to 3.88 ns flops, 3.70 to 4.27 ns clk_egress), 2.69 ns at fast | clock report, final.odb with final.spef | open |
-| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | 1.82 ns slow, 1.46 ns fast (0.98 and 0.80 ns after the tree, placement parasitics) | clock report | open |
-| Clock report per sink group at both corners | present | written, fails on the two rows above | `make clock-report` | met |
-| Hold buffers | < 10% of cell area | 0.69% in the block (784 delay cells, 12,802 um2), 0.69% with the chip's cells | `make hold-share`, `hold-share-chip` | met |
-| Static IR drop | 2% block, 1% chip | chip 1% met by signoff ir; block not measured, its power run stops on two buffer names | signoff --only layout | open |
-| Grid within the DC current limits of the LEF | met | not run on the routed block (no ir folder) | `make ir-em` | open |
-| TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation on the chip's final GDS (106 TopMetal2 polygons, 102 wider than 5 um) and on its database (22,980 facing pairs) | `make tm2-spacing`, chip flow | met |
-| Core utilization | 53% | 55.66% (cells 1,846,685 um2, macros 1,492,577 um2, core 2449.44 um) | `make utilization` on final.odb | over |
-| Routing | no violation, no open | 135 violations (99 shorts, 36 spacing), 0 unrouted nets after 5 iterations | block flow r08 | open |
-| Antennas | none | block 362 nets; chip clean | signoff --only layout | open |
-| Crossings | every crossing listed and of its scheme | both levels pass | signoff --only crossings | met |
-| Scan shift through every chain | every bit out, every reset-control flop toggled | pass on final.v: chains 7,951 (2 lockups) and 7,950, 7 reset-control flops, 5,795 reset nets held | `make scan-shift` | met |
-| No control output unknown after reset (Icarus) | none | pass on the RTL (3,561 samples) and on final.v inside the chip RTL | `make four-state`, `four-state-gates` | met |
-| Flat timing across the hierarchy | slack >= 0 | func slow: setup -3.98 ns (1,129 endpoints), hold -0.45 ns | `make flat-timing` | open |
+| Setup, both modes, all corners | slack >= 0 | block: -2.02 ns func slow (566 endpoints, TNS -192 ns), met at typical (+2.39 ns) and fast and in shift; chip: -0.33 ns on scan_in only | signoff slack | open |
+| Hold, both modes, all corners | slack >= 0 | block: -0.56 ns at slow and typical on scan paths in the buffer manager, -0.53 ns at fast into the descriptor SRAM; shift hold at the FIFO pointer synchronizers met (-3.23 ns in r08); chip: -0.11 ns on scan_in only | signoff slack | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | block: 106 slew and 110 capacitance misses at slow (714 and 195 in r08); chip: spi_miso pad at 10.25 pF | signoff electrical | open |
+| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 4.24 ns at slow (2.44 to 3.92 ns flops, 3.70 to 4.24 ns clk_egress), 2.67 ns at fast | `make clock-report` on final.odb with final.spef | open |
+| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | 1.81 ns slow, 1.45 ns fast | `make clock-report` | open |
+| Hold buffers | < 10% of cell area | 0.80% in the block (909 cells, 14,835 um2), 0.80% with the chip's cells | `make hold-share`, `hold-share-chip` | met |
+| Static IR drop | 2% block, 1% chip | block 0.20% (2.4 mV), chip within 1% | signoff ir | met |
+| Grid within the DC current limits of the LEF | met | not judged: the check stops on a solver segment it cannot place on a drawn shape (block: Metal1 at a cell's VSS pin; chip: Metal2 at a pad) | `make ir-em`, `ir-em-chip` | open |
+| TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation on the chip's final GDS (106 TopMetal2 polygons, 102 wider than 5 um) | `make tm2-spacing` | met |
+| Core utilization | 53% | 55.93% (cells 1,863,347 um2, macros 1,492,577 um2, core 2449.44 um) | `make utilization` | over |
+| Routing | no violation, no open | block: 60 spacing and short markers and 7 supply shorts, all at one data SRAM's edge; 0 unrouted nets. Chip: clean | signoff routing | open |
+| DRC | none | block: 3 Metal5 spacing markers at that SRAM; chip: Activ and GatPoly density over the SRAMs' empty bit-cell placeholders, 7,471 TopMetal1 and 3 Metal3 fill spacing markers | signoff drc | open |
+| LVS | clean | block: one VDD, VSS and signal short at that SRAM; chip: the block counts as unchecked | signoff lvs | open |
+| Antennas | none | block 1 net (362 in r08); chip clean | signoff antenna | open |
+| Crossings | every crossing listed and of its scheme | both levels pass | signoff crossings | met |
+| Gate-level simulation | every run from three random starts and all ones | block: 24 of 24 on the synthesised and final netlists; chip: 0 of 24 with the block as RTL | signoff gatesim | open at the chip |
+| Scan shift through every chain | every bit out, every reset-control flop toggled | pass on final.v: chains 7,951 (2 lockups) and 7,950 | `make scan-shift` | met |
+| No control output unknown after reset (Icarus) | none | pass on the RTL and on final.v inside the chip RTL | `make four-state`, `four-state-gates` | met |
+| Flat timing across the hierarchy | slack >= 0 | func slow: setup -1.17 ns (145 endpoints), hold -0.49 ns (150 endpoints) | `make flat-timing` | open |
 | Throughput, release burst | <= 4.0 cycles between eg_sof | 4.00 | bench throughput | met |
 | Release latency | 14 core cycles; 22 at the pins | 14.96 at the pins; RTL assertion holds in every run | bench latency | met |
-| Cells | about 31,000 planned | 58,851 without buffers and inverters, 15,901 flops; 89,692 nets after routing | r05, r08 | plan corrected |
-| Bench | every run passes | 12 of 12 at both levels | make ci | met |
+| Cells | about 31,000 planned | 61,947 logic cells, 131,292 after synthesis with buffers, 15,901 flops | signoff size | plan corrected |
+| Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.4% lines, 97.2% branches at both levels, no exclusion | make ci | met |
-| Mutants | 26 of 30 and 14 of 20 | block 29/30 and 19/20; chip 24/30 and 15/20 | signoff --only mutants | open at the chip |
-| DRC, LVS | none | not finished in this pass | signoff --only decks | open |
-| Sign-off | SIGNOFF PASS at both levels | not signed off | | open |
+| Mutants | 26 of 30 and 14 of 20 | block passes; chip 24 of 30 | signoff mutants | open at the chip |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels | signoff run | open |
 
 ## What is closed and what is open
 
@@ -66,65 +66,66 @@ Closed:
 - The testbench: twelve runs, all passing at both levels, 97% line and
   branch coverage with no exclusion, in CI. The interface manual's figure for
   the first byte after INGRESS_RESET was corrected from the fourth to the
-  fifth in_clk edge, which the synchronized crossings guarantee; the run
-  reset_steps failed against the old figure at f2f7125 (verification
-  document, review row R17).
+  fifth in_clk edge (review row R17).
 - Constraints by mode at both levels; both levels' crossings listed and
   passing.
 - The block flow from RTL to GDS in make stages with checkpoints: scan,
   floorplan with pins at the chip's pad positions, grid, placement, clock
-  tree with the egress delay chain trimmed, fast-corner hold, global and
-  detailed routing, final database, SPEF and GDS, and the block's views (LEF,
-  Liberty one corner per session, netlist).
-- The chip flow on the real block (die 3232.48 um, pins within 0.205 um of
-  their pads, antenna diodes, seal ring, fill, GDS); the chip's layout group
-  of sign-off (placement, macros, grid, routing, antenna, power, IR) passes.
+  tree, hold per corner and mode, global routing with repair and antenna
+  diodes, detailed routing with an antenna round, final database, SPEF and
+  GDS, and the block's views. A routed ECO stage is written and was tried on
+  the previous routed block (run r11); it is not in the default flow yet.
+- The chip flow on the real block (die 3232.48 um, antenna diodes, seal
+  ring, fill, GDS); the chip's layout group (placement, grid, routing,
+  antenna, power, IR) passes.
+- At the block: IR drop, power, parasitics, equivalence, RTL match,
+  structure, gate-level simulation and mutants pass.
 - The project's own checks, each with a selftest that sees it fail on a bad
   input: scan shift, four-state, clock report, hold share, utilization,
   IR and current density, TopMetal2 spacing, flat timing.
 
 Open (each failing sign-off check has a row in tb/pending):
 
-- Timing and electrical at the block: no repair ran after global routing,
-  and detoured nets round the SRAMs and the channel mouths carry up to 915 fF
-  on small drivers. The routed ECO stage (`eco.tcl`) is written and was not
-  run. Setup, hold (including shift-mode hold at the FIFO pointer
-  synchronizers), slew and capacitance stay open.
-- Routing: 135 violations and 362 antenna nets after five detailed-routing
-  iterations with no antenna round.
-- The clock tree: insertion 4.27 ns against 3.5 ns, skew 1.8 ns against
-  0.6 ns after routing; the plan's designed trunk was not built, the tree
-  builder's own H-tree from the clk pin stands in (three trees compared in
+- Block timing: setup at the slow corner and hold at every corner after
+  routing, and the slew and capacitance misses on nets detoured round the
+  SRAMs. The routed ECO closed most hold on r08's block but not setup; the
+  detours are a floorplan matter.
+- The clock tree: insertion 4.24 ns against 3.5 ns and skew 1.8 ns against
+  0.6 ns; the plan's designed trunk was not built (three trees compared in
   r06).
-- Global-route congestion of the floorplan: the global router counts no
-  vertical track over the SRAMs, and the read data of the data column leaves
-  its channel mouths through too few tracks.
-- The block's power and IR runs stop on two scan-out buffer names with
-  brackets; the spi_miso pad sees 10.25 pF; the chip's scan inputs are timed
-  into the block in func.
-- DRC and LVS at both levels, gatesim, mutants at the chip (24 of 30), the
-  whole `signoff run` of each level and `make signoff` from a clean checkout
-  were not run to the end in this pass.
+- Routing, DRC and LVS at the block, all at the edge of the data SRAM
+  u_data_3 where a clock net and signal nets cross its supply pins.
+- At the chip: the scan inputs' timing into the block, the spi_miso pad load,
+  density over the SRAMs' empty placeholders, the chip's fill spacing to
+  TopMetal1, gate-level simulation with the block as RTL (the first SPI read
+  after reset from a random start, and reorder assertions), mutants (24 of
+  30), and the level check, which needs the block signed off.
+- The grid current-density check cannot place every solver segment, and
+  flat timing fails on the slack above.
+- `make signoff` from a clean checkout: the one attempt (r09, b2af278)
+  stopped after 4,477 s in the antenna round, which has been fixed since; the
+  r10 run was made in the working build.
 
 ## RTL freeze
 
 The RTL is frozen at commit f967128 (registered link lookup and reorder
 look-ahead). Nothing in `rtl/` has changed since; the runs of this pass
-(r06 to r08 in runs/runs.rst) were all made on that RTL. The cross-unit path
-from the reorder engine's command queue to the buffer manager's free list is
-still the worst setup path after the clock tree (-0.12 ns, 48 cells); it is
-left to the routed ECO and sign-off timing rather than to an RTL change after
-freeze. Any later change is an ECO with its patch in `eco/`.
+(r06 to r11 in runs/runs.rst) were all made on that RTL. The worst setup path
+of the routed block runs from the buffer manager's word index into the egress
+queue (-2.02 ns at slow, r10), on nets detoured round the SRAMs. The chip's
+gate-level simulation, which runs the block as RTL, shows that the first SPI
+read after reset depends on the registers' random start; the cause has not
+been found. Any change after freeze is an ECO with its patch in `eco/`.
 
 ## Outline for the limits
 
-Measured on the routed block (final.odb of r08): standard cells
-1,846,685 um2 (fill, decap and tap cells left out) and macros 1,492,577 um2.
-At 53% utilization the square core is sqrt(3,339,262 / 0.53) = 2510.1 um,
-2509.92 um on the rows' and sites' common grid of 30.24 um, so the block
+Measured on the routed block of r10: standard cells 1,863,347 um2 (fill,
+decap and tap cells left out) and macros 1,492,577 um2. At 53% utilization the
+square core is sqrt(3,355,924 / 0.53) = 2516.3 um; on the rows' and sites'
+common grid of 30.24 um the nearest side is 2509.92 um (53.3%), so the block
 outline with the flow's 11.52 um and 11.34 um margins is 2532.96 um and the
-die, with 380 um of pad ring on each side, 3292.96 um square (10.84 mm2).
-The present block is 2472.48 um (core 2449.44 um, 55.66%).
+die, with 380 um of pad ring on each side, 3292.96 um square (10.84 mm2),
+as r08 gave. The present block is 2472.48 um (core 2449.44 um, 55.93%).
 
 ## Documents
 
@@ -156,10 +157,11 @@ Debian's `rumur` (`apt-get install rumur`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage` at both levels, the four-state simulation and its selftest, the block flow through global placement with its constraint checks, the floorplan and scan check, and `signoff run --early` at both levels |
-| `make core-gds` | the block from RTL to `build/mlfr_core/final.gds` (synthesis, scan, floorplan, grid, placement, clock tree, fast-corner hold, global and detailed routing, final stage) |
+| `make core-gds` | the block from RTL to `build/mlfr_core/final.gds` (synthesis, scan, floorplan, grid, placement, clock tree, hold per corner and mode, global and detailed routing, final stage) |
+| `make core-eco` | the routed ECO on `route.odb`; `CORE_ROUTED=eco.odb` makes the final stage take it |
 | `make core-views` | the block's LEF abstract, Liberty per corner and netlist for the chip |
 | `make chip-gds` | the chip's pad ring, block placement, grid, top routing, seal ring and fill, on the block's views and GDS |
-| `make signoff` | every level to GDS and views, then `signoff run` at both levels and every project check (scan shift, four-state, clock report, hold share, utilization, IR and current density, TopMetal2 spacing, flat timing, and their selftests); verdicts in `build/signoff_summary.txt` |
+| `make signoff` | every level to GDS and views, then `signoff run` at both levels side by side (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) and every project check (scan shift, four-state, clock report, hold share, utilization, IR and current density, TopMetal2 spacing, flat timing, and their selftests); verdicts in `build/signoff_summary.txt` |
 | `make model` | the two Murphi models (outside CI) |
 | `make pictures` | the layout pictures of the run records |
 
