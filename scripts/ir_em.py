@@ -58,6 +58,26 @@ class Shapes:
                         yield box, data
 
 
+def covering(wires, layer, a, b, along_x):
+    """Shapes that together cover the segment from a to b, or nothing if a gap is left."""
+    across = 1 if along_x else 0
+    low, high = sorted((a[1 - across], b[1 - across]))
+    span = (min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
+    boxes = sorted({box for box, _ in wires.touching(layer, span)
+                    if box[across] <= a[across] <= box[across + 2]}, key=lambda box: box[1 - across])
+    reached = low
+    chain = []
+    for box in boxes:
+        if box[1 - across] > reached:
+            break
+        if box[3 - across] > reached or not chain:
+            chain.append(box)
+            reached = max(reached, box[3 - across])
+        if reached >= high:
+            return chain
+    return []
+
+
 def net_shapes(block, name):
     """Wires and vias of the supply net, and the supply pins of its cells and macros, which the solver puts nodes on."""
     net = block.findNet(name)
@@ -178,11 +198,17 @@ def main():
                     joins += 1
                     continue
                 else:
-                    found = list(wires.holding(first, a, b))
-                    if not found:
-                        miss(f"ir-em: {file}:{number}: no {net} shape on {first} holds {x0} {y0} to {x1} {y1}")
                     along_x = a[1] == b[1]
-                    size = max(box[3] - box[1] if along_x else box[2] - box[0] for box, _ in found) / units
+                    found = list(wires.holding(first, a, b))
+                    if found:
+                        size = max(box[3] - box[1] if along_x else box[2] - box[0] for box, _ in found) / units
+                    else:
+                        # where the pins of two abutting cells overlap, the solver runs one segment through both,
+                        # and the narrowest shape of the chain carries its current
+                        chain = covering(wires, first, a, b, along_x)
+                        if not chain:
+                            miss(f"ir-em: {file}:{number}: no {net} shape on {first} holds {x0} {y0} to {x1} {y1}")
+                        size = min(box[3] - box[1] if along_x else box[2] - box[0] for box in chain) / units
                     layer = first
                     density, width, unit = milliamps / size, f"{size:g} um wide", "mA/um"
                 if layer not in limits:

@@ -119,7 +119,7 @@ ir-em-chip: | $(CHECKS_OUT)
 	$(call check_run,ir_em_chip,$(ir_em) --ir-dir $(IR_CHIP_DIR) --drop-pct 1 --lower $(IR_DIR)/../report.json --total-pct 3 \
 		--report $(CHECKS_OUT)/ir_em_chip.rpt)
 
-# one Metal1 strap of 0.44 um with a via to Metal2, in the layout of a sign-off folder
+# one Metal1 strap of 0.44 um in two overlapping pieces with a via to Metal2, in the layout of a sign-off folder
 define ir_fixture
 import os
 import odb
@@ -136,6 +136,7 @@ net.setSpecial()
 net.setSigType("POWER")
 wire = odb.dbSWire.create(net, "ROUTED")
 odb.dbSBox.create(wire, tech.findLayer("Metal1"), 0, 0, 100000, 440, "STRIPE")
+odb.dbSBox.create(wire, tech.findLayer("Metal1"), 99000, 0, 130000, 440, "STRIPE")
 odb.dbSBox.create(wire, tech.findLayer("Metal2"), 49000, 0, 51000, 20000, "STRIPE")
 via = next(via for via in tech.getVias() if via.getBottomLayer().getName() == "Metal1" and via.getTopLayer().getName() == "Metal2")
 odb.dbSBox.create(wire, via, 50000, 220, "STRIPE")
@@ -145,6 +146,7 @@ with open(folder + "/ir/VDD.current.csv", "w") as stream:
     stream.write("Metal1,10.0000,0.2200,Metal1,50.0000,0.2200,2.000e-04\n")
     stream.write("Metal1,50.0000,0.2200,Metal2,50.0000,0.2200,1.000e-04\n")
     stream.write("Metal1,12.0000,0.9000,Metal1,12.5000,0.2200,1.000e-04\n")
+    stream.write("Metal1,90.0000,0.2200,Metal1,120.0000,0.2200,1.000e-04\n")
 with open(folder + "/report.json", "w") as stream:
     stream.write('{"checks": {"ir": {"items": [{"name": "drop/VDD", "status": "pass", "text": "0.5 % (at most 2), 6 mV at u_x (1, 2)"}]}}}\n')
 endef
@@ -154,13 +156,14 @@ ir_fixture_dir = $(CHECKS_OUT)/ir_fixture
 ir-em-selftest: | $(CHECKS_OUT)
 	$(file >$(CHECKS_OUT)/ir_fixture.py,$(value ir_fixture))
 	@rm -rf $(ir_fixture_dir) && mkdir -p $(ir_fixture_dir)
-	@for case in good current drop total line missing; do \
+	@for case in good current drop total line gap missing; do \
 		IR_FIXTURE=$(ir_fixture_dir)/$$case TECH_LEF=$(TECH_LEF) openroad -python -exit $(CHECKS_OUT)/ir_fixture.py \
 			> $(ir_fixture_dir)/$$case.log 2>&1 || exit 1; done
 	@sed -i 's/2.000e-04$$/1.000e-03/' $(ir_fixture_dir)/current/ir/VDD.current.csv
 	@sed -i 's/"0.5 %/"2.5 %/' $(ir_fixture_dir)/drop/report.json
 	@sed -i 's/"0.5 %/"0.8 %/' $(ir_fixture_dir)/total/report.json
 	@echo "Metal1,10.0000,0.2200,Metal1,fifty,0.2200,2.000e-04" >> $(ir_fixture_dir)/line/ir/VDD.current.csv
+	@echo "Metal1,125.0000,0.2200,Metal1,140.0000,0.2200,1.000e-04" >> $(ir_fixture_dir)/gap/ir/VDD.current.csv
 	@rm $(ir_fixture_dir)/missing/ir/VDD.current.csv
 	$(call check_run,ir_em_selftest_good,$(ir_em) --ir-dir $(ir_fixture_dir)/good/ir --drop-pct 2 --report $(CHECKS_OUT)/ir_em_selftest_good.rpt)
 	$(call expect_miss,ir_em_selftest_current,$(ir_em) --ir-dir $(ir_fixture_dir)/current/ir --drop-pct 2 \
@@ -171,6 +174,8 @@ ir-em-selftest: | $(CHECKS_OUT)
 		--lower $(ir_fixture_dir)/drop/report.json --total-pct 3 --report $(CHECKS_OUT)/ir_em_selftest.rpt,together)
 	$(call expect_miss,ir_em_selftest_line,$(ir_em) --ir-dir $(ir_fixture_dir)/line/ir --drop-pct 2 \
 		--report $(CHECKS_OUT)/ir_em_selftest.rpt,cannot read)
+	$(call expect_miss,ir_em_selftest_gap,$(ir_em) --ir-dir $(ir_fixture_dir)/gap/ir --drop-pct 2 \
+		--report $(CHECKS_OUT)/ir_em_selftest.rpt,no VDD shape)
 	$(call expect_miss,ir_em_selftest_missing,$(ir_em) --ir-dir $(ir_fixture_dir)/missing/ir --drop-pct 2 \
 		--report $(CHECKS_OUT)/ir_em_selftest.rpt,no NET.current.csv)
 
