@@ -27,31 +27,21 @@ check-early: core-gpl chip-synth
 	signoff run signoff/mlfr_core.toml --early build/mlfr_core/gpl.odb
 	signoff run signoff/mlfr_chip.toml --early build/mlfr_chip/synth.v
 
-# every level built to its GDS and views, then the command at both levels side by side and the project's own checks
-# on the final layouts. Each step's verdict goes to build/signoff_summary.txt and a failed step fails the target.
+# every level built to its GDS and views, then the command at each level and the project's own checks on the
+# final layouts. The chip's run follows the block's, because it takes the block's power and level from the
+# block's report. Each step's verdict goes to build/signoff_summary.txt and a failed step fails the target.
 SIGNOFF_SUMMARY := build/signoff_summary.txt
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 14
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, whose figures the record check holds the next runs to
 SIGNOFF_ARGS ?=
 SIGNOFF_FINAL := CLOCK_ODB=build/mlfr_core/final.odb CLOCK_SPEF=build/mlfr_core/final.spef \
 	HOLD_ODB=build/mlfr_core/final.odb HOLD_CHIP_ODB=build/mlfr_chip/final.odb UTIL_ODB=build/mlfr_core/final.odb
-SIGNOFF_STEPS := scan-shift scan-shift-selftest four-state four-state-selftest \
+SIGNOFF_STEPS := signoff-core signoff-chip scan-shift scan-shift-selftest four-state four-state-selftest \
 	four-state-gates four-state-gates-selftest clock-report hold-share hold-share-chip utilization ir-em ir-em-chip \
 	tm2-spacing layout-selftests flat-timing flat-timing-selftest
 
 signoff: core-gds core-views chip-gds
 	@mkdir -p build; : > $(SIGNOFF_SUMMARY); failed=0; started=$$(date +%s); \
-	for level in core chip; do \
-		rm -f build/signoff_$$level.status; \
-		{ if $(MAKE) --no-print-directory signoff-$$level > build/signoff_$$level.out 2>&1; then echo 0; else echo 1; fi \
-			> build/signoff_$$level.status; } & \
-	done; wait; \
-	for level in core chip; do \
-		tail -3 build/signoff_$$level.out; \
-		if [ "$$(cat build/signoff_$$level.status 2>/dev/null)" = 0 ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
-		echo "$$verdict signoff-$$level" >> $(SIGNOFF_SUMMARY); \
-	done; \
-	echo "sign-off took $$(( $$(date +%s) - started )) s" >> $(SIGNOFF_SUMMARY); \
 	for step in $(SIGNOFF_STEPS); do \
 		if $(MAKE) --no-print-directory $$step $(SIGNOFF_FINAL); then verdict=pass; else verdict=FAIL; failed=1; fi; \
 		echo "$$verdict $$step" >> $(SIGNOFF_SUMMARY); \

@@ -402,9 +402,22 @@ file of an earlier dry run was read. The recipe now writes the status in the
 branch of an ``if`` and removes old files first. Both levels failed on rows of
 tb/pending that no longer fail (parasitics, power, ir) and on the record
 check; with tb/pending brought up to date, each level was run again with
-``--record``, into build/signoff/NAME_record, which ended SIGNOFF OPEN at both
-levels (below). The clock report, current-density and flat-timing checks
-failed, as the README's table says.
+``--record``, into build/signoff/NAME_record. The chip's run then failed its
+drop check, which had passed: with the block's report present, the chip's
+power took in the block's 97 mW (13 mW before, the pads alone), and VDD
+dropped 1.12% at the block, over the chip's 1%. The chip's run had read no
+block report while both ran side by side, so ``make signoff`` runs the block
+first again. With a row for the drop, the chip's run was made once more.
+
+The current-density check had stopped on a solver segment that runs through
+the overlapping VSS pins of two cells in abutting rows, and on the chip's
+pad ring. It now judges such a segment on the narrowest shape of the chain
+that covers it; the block passes with Metal1 at 59.6% of the LEF's limit at
+worst. On the chip's second run folder, with the block's current, it finds
+TopMetal2 at 10.1% of its limit and fails on the 1.12% drop, as sign-off
+does; in ``make signoff`` it had passed on the first folder, whose drop was
+0%. The clock report and flat timing (func slow setup -1.17 ns over 145
+endpoints, hold -0.49 ns) failed.
 
 r11: routed ECO on r08's block
 ------------------------------

@@ -35,8 +35,8 @@ of this README). The bench and coverage figures are also those of `make ci`.
 | Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 4.24 ns at slow (2.44 to 3.92 ns flops, 3.70 to 4.24 ns clk_egress), 2.67 ns at fast | `make clock-report` on final.odb with final.spef | open |
 | Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | 1.81 ns slow, 1.45 ns fast | `make clock-report` | open |
 | Hold buffers | < 10% of cell area | 0.80% in the block (909 cells, 14,835 um2), 0.80% with the chip's cells | `make hold-share`, `hold-share-chip` | met |
-| Static IR drop | 2% block, 1% chip | block 0.20% (2.4 mV), chip within 1% | signoff ir | met |
-| Grid within the DC current limits of the LEF | met | not judged: the check stops on a solver segment it cannot place on a drawn shape (block: Metal1 at a cell's VSS pin; chip: Metal2 at a pad) | `make ir-em`, `ir-em-chip` | open |
+| Static IR drop | 2% block, 1% chip, 3% together | block 0.20% (2.4 mV); chip 1.12% (13.4 mV) on VDD at the block, with the block's 97 mW from three VDD pads; 1.32% together | signoff ir, `make ir-em` | open at the chip |
+| Grid within the DC current limits of the LEF | met | block: worst Metal1 at 59.6% of the limit, every via under 5%; chip: worst TopMetal2 at 10.1% | `make ir-em`, `ir-em-chip` | met |
 | TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation on the chip's final GDS (106 TopMetal2 polygons, 102 wider than 5 um) | `make tm2-spacing` | met |
 | Core utilization | 53% | 55.93% (cells 1,863,347 um2, macros 1,492,577 um2, core 2449.44 um) | `make utilization` | over |
 | Routing | no violation, no open | block: 60 spacing and short markers and 7 supply shorts, all at one data SRAM's edge; 0 unrouted nets. Chip: clean | signoff routing | open |
@@ -76,9 +76,9 @@ Closed:
   GDS, and the block's views. A routed ECO stage is written and was tried on
   the previous routed block (run r11); it is not in the default flow yet.
 - The chip flow on the real block (die 3232.48 um, antenna diodes, seal
-  ring, fill, GDS); the chip's layout group (placement, grid, routing,
-  antenna, power, IR) passes.
-- At the block: IR drop, power, parasitics, equivalence, RTL match,
+  ring, fill, GDS); the chip's placement, grid, routing, antenna and power
+  checks pass.
+- At the block: IR drop and current density, power, parasitics, equivalence, RTL match,
   structure, gate-level simulation and mutants pass.
 - The project's own checks, each with a selftest that sees it fail on a bad
   input: scan shift, four-state, clock report, hold share, utilization,
@@ -100,8 +100,8 @@ Open (each failing sign-off check has a row in tb/pending):
   TopMetal1, gate-level simulation with the block as RTL (the first SPI read
   after reset from a random start, and reorder assertions), mutants (24 of
   30), and the level check, which needs the block signed off.
-- The grid current-density check cannot place every solver segment, and
-  flat timing fails on the slack above.
+- The chip's static drop on VDD (1.12% against 1%), and flat timing, which
+  fails on the slack above.
 - `make signoff` from a clean checkout: the one attempt (r09, b2af278)
   stopped after 4,477 s in the antenna round, which has been fixed since; the
   r10 run was made in the working build.
