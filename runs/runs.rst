@@ -419,6 +419,16 @@ does; in ``make signoff`` it had passed on the first folder, whose drop was
 0%. The clock report and flat timing (func slow setup -1.17 ns over 145
 endpoints, hold -0.49 ns) failed.
 
+The last runs of each level, with ``--record`` into build/signoff/NAME_record,
+wrote runs/signoff.csv (the command's own file of figures, which the record
+check holds later runs to) and ended::
+
+    SIGNOFF OPEN mlfr_core (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN mlfr_chip (not signed off): 22 passed; open: mutants, gatesim, ir, drc, lvs, slack, electrical, levels; not applicable: frozen, rebuilt, faults, record
+
+.. image:: pictures/mlfr_core_route.png
+   :width: 500
+
 r11: routed ECO on r08's block
 ------------------------------
 

@@ -24,8 +24,9 @@ gate-level simulation are open, as the table below says.
 Figures are from run r10 in runs/runs.rst: the frozen RTL of f967128, the
 flow of commit 9cc6168, `make signoff` in the working build from the clock
 tree on, with the whole `signoff run` of each level. The verdicts come from
-the runs with `--record` after tb/pending was brought up to date (commit
-of this README). The bench and coverage figures are also those of `make ci`.
+the last runs of each level with `--record`, made once tb/pending had been
+brought up to date (commit abb62d8), which wrote runs/signoff.csv. The bench
+and coverage figures are also those of `make ci`.
 
 | Target | Bar | Measured | Source | State |
 |---|---|---|---|---|
@@ -161,7 +162,7 @@ Debian's `rumur` (`apt-get install rumur`).
 | `make core-eco` | the routed ECO on `route.odb`; `CORE_ROUTED=eco.odb` makes the final stage take it |
 | `make core-views` | the block's LEF abstract, Liberty per corner and netlist for the chip |
 | `make chip-gds` | the chip's pad ring, block placement, grid, top routing, seal ring and fill, on the block's views and GDS |
-| `make signoff` | every level to GDS and views, then `signoff run` at both levels side by side (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) and every project check (scan shift, four-state, clock report, hold share, utilization, IR and current density, TopMetal2 spacing, flat timing, and their selftests); verdicts in `build/signoff_summary.txt` |
+| `make signoff` | every level to GDS and views, then `signoff run` at the block and then at the chip, whose run reads the block's report (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) and every project check (scan shift, four-state, clock report, hold share, utilization, IR and current density, TopMetal2 spacing, flat timing, and their selftests); verdicts in `build/signoff_summary.txt` |
 | `make model` | the two Murphi models (outside CI) |
 | `make pictures` | the layout pictures of the run records |
 
