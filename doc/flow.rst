@@ -344,8 +344,9 @@ access point, DRT-1231, costs its net's wires and a new attempt, three at
 most), runs the antenna round and writes ``eco.odb`` with
 ``reports/eco_result.txt``. A report session of each corner and mode follows.
 The final stage takes the ECO's database with ``CORE_ROUTED=eco.odb``; by
-default it takes ``route.odb``, since the stage has been tried only on r08's
-routed block (run r11).
+default it takes ``route.odb``: on r10's routed block (run r12) the stage
+brought hold to -0.25 ns at six endpoints, but its fast hold cells cost 0.5 ns
+of slow setup (-2.53 ns).
 
 Final database and GDS
 ----------------------

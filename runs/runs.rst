@@ -36,6 +36,8 @@ r10    f967128        routed     -2.024    -192      -0.561    1,333    437   1,
                                                                                               on both levels (record r10)
 r11    f967128        routed     -4.088    -207      -0.262              381                  routed ECO on r08's block, kept off by
                       ECO                                                                     default (record r11)
+r12    f967128        routed     -2.527    -372      -0.254              103                  routed ECO on r10's block: hold nearly
+                      ECO                                                                     closed, setup worse (record r12)
 ====== ============== ========== ========= ========= ========= ======== ===== ============== ======================================
 
 r01: trial synthesis
@@ -479,3 +481,49 @@ slew reaches 2.8 ns. That is a floorplan matter, not the ECO's. Without the
 ``route.odb`` by default. Not tried: the DRT-1231 retry, the delay-cell
 fallback, the antenna round, and the stage at 20 router iterations on
 fourteen threads.
+
+r12: routed ECO on r10's block
+------------------------------
+
+The committed ECO stage (7c81e5c) ran on a copy of r10's ``route.odb`` with
+the committed settings: 20 router iterations on fourteen threads and one
+antenna round, from a script that ran the stage's sessions in the order of
+the make rules. The report session on ``route.odb`` gave sign-off's figures
+to the picosecond (setup -2.024 ns, TNS -192.2 ns, 566 endpoints; hold
+-0.561 ns at slow).
+
+=================== ======== ====================================================
+Session             Seconds  Result in the session (estimated wires)
+=================== ======== ====================================================
+setup slow func     124      -2.024 to -0.894 ns, 1,796 to 32 misses; slew misses
+                             106 to 46, capacitance 110 to 40
+hold fast func      76       -0.535 to +0.080 ns, 534 endpoints
+hold fast shift     47       -0.368 to +0.080 ns, 22 endpoints
+hold slow func      55       +0.264 ns; slow setup now -2.741 ns
+hold slow shift     50       nothing to repair
+sizing slow func    75       -2.741 to -2.174 ns
+route               1,599    12,381 to 60 violations in 20 iterations; 34
+                             antenna nets repaired, then 103 after the
+                             second pass; 4,241 nets routed again
+=================== ======== ====================================================
+
+Extracted again after the route:
+
+=================== ============================== ==============================
+Corner and mode     route.odb (r10)                eco.odb
+=================== ============================== ==============================
+slow func setup     -2.024 ns, 566 misses          -2.527 ns, 451 misses
+slow func hold      -0.561 ns, 155 misses          -0.254 ns, 2 misses
+fast func hold      -0.535 ns, 522 misses          -0.177 ns, 4 misses
+slow shift          setup +2.51, hold -0.561 ns    setup +2.07, hold -0.254 ns
+slew, capacitance   106 and 110 at slow            89 and 36 at slow
+router, antennas    437 violations, 1 net          103 violations, 0 nets
+=================== ============================== ==============================
+
+The ECO leaves six hold endpoints and a third of the capacitance misses, and
+a quarter of the router's markers, but costs 0.5 ns of setup at the slow
+corner: the fast hold sessions' cells took the setup session's -0.89 ns to
+-2.74 ns, although they kept 4.5 ns of fast setup slack, and sizing won back
+only part of it. The final stage therefore keeps ``route.odb``. A hold
+session at the slow corner before the fast ones, or a slow-corner setup guard
+in the fast sessions, is the next thing to try; neither was run.

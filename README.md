@@ -74,8 +74,9 @@ Closed:
   floorplan with pins at the chip's pad positions, grid, placement, clock
   tree, hold per corner and mode, global routing with repair and antenna
   diodes, detailed routing with an antenna round, final database, SPEF and
-  GDS, and the block's views. A routed ECO stage is written and was tried on
-  the previous routed block (run r11); it is not in the default flow yet.
+  GDS, and the block's views. A routed ECO stage is written and was run on
+  the routed blocks of r08 and r10 (runs r11, r12); it is not in the default
+  flow yet.
 - The chip flow on the real block (die 3232.48 um, antenna diodes, seal
   ring, fill, GDS); the chip's placement, grid, routing, antenna and power
   checks pass.
@@ -89,8 +90,10 @@ Open (each failing sign-off check has a row in tb/pending):
 
 - Block timing: setup at the slow corner and hold at every corner after
   routing, and the slew and capacitance misses on nets detoured round the
-  SRAMs. The routed ECO closed most hold on r08's block but not setup; the
-  detours are a floorplan matter.
+  SRAMs. The routed ECO on r10's block (run r12) left six hold endpoints
+  (-0.25 ns) and 103 router markers but took slow setup to -2.53 ns, so the
+  final stage keeps the routed database; the detours are a floorplan
+  matter.
 - The clock tree: insertion 4.24 ns against 3.5 ns and skew 1.8 ns against
   0.6 ns; the plan's designed trunk was not built (three trees compared in
   r06).
