@@ -27,7 +27,6 @@ core-cts: $(CORE_BUILD)/cts.odb
 core-hold: $(CORE_BUILD)/hold.odb
 core-grt: $(CORE_BUILD)/grt.odb
 core-route: $(CORE_BUILD)/route.odb
-core-eco: $(CORE_BUILD)/eco.odb
 core-final: $(CORE_BUILD)/final.odb
 core-gds: $(CORE_BUILD)/final.gds
 
@@ -94,14 +93,17 @@ $(eval $(call core_eco,hold,slow,func,eco_hold_fast_shift.odb,eco_hold_slow_func
 $(eval $(call core_eco,hold,slow,shift,eco_hold_slow_func.odb,eco_hold_slow_shift.odb))
 $(eval $(call core_eco,sizing,slow,func,eco_hold_slow_shift.odb,eco_hold.odb))
 
-CORE_ECO_REPORTS := slow_func slow_shift fast_func fast_shift
 $(CORE_BUILD)/eco.odb: $(CORE_BUILD)/eco_hold.odb $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,eco,openroad -no_init -exit $(CORE_FLOW)/eco.tcl)
-	@for run in $(CORE_ECO_REPORTS); do \
-		$(CORE_ENV) ECO_REPAIR=report ECO_CORNER=$${run%_*} ECO_MODE=$${run#*_} ECO_INPUT=eco.odb \
-			openroad -no_init -exit $(CORE_FLOW)/eco_repair.tcl > $(CORE_BUILD)/logs/eco_report_$$run.log 2>&1 || \
-			{ echo "mlfr_core: eco report $$run failed, see $(CORE_BUILD)/logs/eco_report_$$run.log"; exit 1; }; \
-	done
+
+# reports of the ECO's database, each a target of its own, so that a failed report leaves eco.odb in place
+define core_eco_report
+$(CORE_BUILD)/reports/eco_timing_$(1)_$(2).txt: $(CORE_BUILD)/eco.odb $(CORE_FLOW)/eco_repair.tcl
+	$$(call core_run,eco_report_$(1)_$(2),ECO_REPAIR=report ECO_CORNER=$(1) ECO_MODE=$(2) ECO_INPUT=eco.odb openroad -no_init -exit $(CORE_FLOW)/eco_repair.tcl)
+endef
+CORE_ECO_REPORTS := slow_func slow_shift fast_func fast_shift
+$(foreach run,$(CORE_ECO_REPORTS),$(eval $(call core_eco_report,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))
+core-eco: $(foreach run,$(CORE_ECO_REPORTS),$(CORE_BUILD)/reports/eco_timing_$(run).txt)
 
 # the routed database that the final stage takes: route.odb, or an ECO's database
 CORE_ROUTED ?= route.odb
