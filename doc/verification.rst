@@ -321,13 +321,26 @@ Gate-level runs
 Sign-off's gatesim check runs the twelve runs on the synthesised and the
 final netlist, from three random starts of every register and from all ones.
 At mlfr_core (run r10 of the run records) all 24 items passed on the block's
-own gates. At mlfr_chip, whose netlists hold the block as RTL, none passed.
-From the random starts the first SPI read after reset returned 0000 in place
-of the ID and spi_miso was high at the fourth spi_sclk edge, before the data;
-workload, throughput, errors and resets stopped on the reorder engine's
-assertions at mlfr_reorder.v lines 1275 and 1281 from every start, all ones
-included. The register whose start decides this has not been found, and the
-item stands in tb/pending.
+own gates. At mlfr_chip, whose netlists hold the block as RTL, none passed in
+r10, and the RTL bench of the chip failed 18 of 48 runs from the same starts.
+
+Both failures came from the bench's power-up. rst_n was high at time 0 and
+fell only in the first reset task, after the first clk edge of some runs, and
+spi_cs_n was high from time 0. An RTL register on an asynchronous reset takes
+its reset value only on the reset's falling edge or on a clock edge, so the
+SPI shift logic, whose reset is rst_n gated by spi_cs_n and which sees no
+spi_sclk edge before the first transaction, started that transaction from its
+random state, and the first read returned 0000. The reorder engine's
+assertions at mlfr_reorder.v lines 1275 and 1281 fired on the clk edge before
+rst_n fell, when the random start had left the core reset released and READY
+high. The kit's flop models used for the gates apply a reset that is low at
+time 0, which is why the block passed. The bench now starts with spi_cs_n low
+and, 0.1 ns later, takes rst_n low and spi_cs_n high, so that every
+asynchronous reset falls before the first clock edge. With that change the
+chip's RTL bench passed 60 of 60 runs (twelve runs from three random starts,
+all ones and zeros), the chip's netlists 48 of 48 each, and
+``signoff run signoff/mlfr_chip.toml --only gatesim`` 24 of 24, with the
+bench's figures and the coverage unchanged.
 
 Coverage
 ~~~~~~~~

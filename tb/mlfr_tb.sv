@@ -85,11 +85,18 @@ module mlfr_tb;
     in_eof = 0;
     in_err = 0;
     spi_sclk = 0;
-    spi_cs_n = 1;
+    spi_cs_n = 0;
     spi_mosi = 0;
     test_mode = 0;
     scan_en = 0;
     scan_in = 0;
+
+    // rst_n falls and spi_cs_n rises before the first clk edge, so that every asynchronous reset
+    // falls after a random start. A reset that is already low at time 0 never fires in simulation,
+    // and the SPI shift logic sees no spi_sclk edge before its first transaction.
+    #(0.1);
+    rst_n = 0;
+    spi_cs_n = 1;
   end
 
   // random numbers of the bench's own, so that a run repeats exactly
