@@ -67,6 +67,12 @@ set_false_path -hold -to [get_ports irq_n]
 set_input_delay -clock clk_core -max 2.143 [get_ports {scan_in[*]}]
 set_input_delay -clock clk_core -min 2.143 [get_ports {scan_in[*]}]
 
+# in this mode scan_in has a bound of one core period from the pin and no hold check. With scan_en at 0 it reaches
+# only the scan data pin of each chain's first flop, which then takes D (make scan-data-proof), while the kit's
+# Liberty keeps that pin's setup and hold checks whatever the scan enable, on clk_ingress for chain 0.
+set_max_delay 8.573 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+
 # scan_out shows the last flop of its chain, which nothing samples in functional operation, so it is bounded
 # as irq_n is
 set_max_delay 17.146 -to [get_ports {scan_out[*]}]

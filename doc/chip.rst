@@ -372,7 +372,7 @@ func   in_clk   9      2      inputs in_data, in_valid, in_sof, in_eof and
 func   eg_clk   7.5    -1     outputs eg_data, eg_valid, eg_sof, eg_eof and
                               eg_err
 func   spi_sclk 18     0      inputs spi_mosi and spi_cs_n, output spi_miso
-func   clk      2.143  2.143  input scan_in
+func   clk      8.573         input scan_in, a bound only
 func   clk      17.146        outputs irq_n and scan_out, a bound only
 both            8.573         input rst_n, a bound only
 shift  clk      10     10     every input but clk, in_clk, spi_sclk, rst_n,
@@ -384,11 +384,26 @@ irq_n is a level that the host samples asynchronously, and scan_out is read
 by nobody in functional operation, so both are bounded by two core periods
 from the clk pin without a hold check. rst_n keeps the block's bound of one
 core period. test_mode and scan_en are held by case analysis, 0 in func and 1
-in shift. In func scan_in is driven a quarter period after the clk edge, as
-the block assumes. In shift the tester pulses clk alone, drives the inputs a
+in shift. In shift the tester pulses clk alone, drives the inputs a
 quarter period after its edge, needs the outputs a quarter period before the
 next one, and holds in_clk and spi_sclk low, which the constraints state by
 case analysis.
+
+In func scan_in keeps the port budget of a quarter period after the clk edge,
+but is bounded by one core period from its pin, with no hold check. The kit's
+scan flop keeps the setup and hold checks of its scan data pin whatever its
+scan enable, so the block's abstract relates scan_in[0] to in_clk and
+scan_in[1] to clk, through the first flop of each chain, and the chip timed
+them against clk_core (setup -0.33 ns, hold -0.11 ns in r10). With scan_en at 0
+the flop takes D, so nothing in func depends on scan_in. ``make
+scan-data-proof`` (scripts/scan_data_proof.py) proves on the final netlists of
+both levels that every load of each scan_in, through buffers, is a passive
+cell or the scan data pin of a flop whose scan enable comes from scan_en, and
+that the func constraints hold scan_en at 0. Its selftest edits copies of the
+netlists and constraints six ways (scan_in on a D pin, the enable from
+test_mode, an inverter on the enable, a gate on scan_in, the chip's scan_en
+taken from the test_mode pad, the case analysis removed) and sees each one
+rejected.
 
 The block's abstract relates the egress outputs to clk. Their registers are
 clocked by the block's egress clock gate alone, so a multicycle path moves

@@ -211,3 +211,20 @@ tm2-spacing-selftest: | $(CHECKS_OUT)
 		--report $(CHECKS_OUT)/tm2_selftest_bad.rpt,closer than)
 	$(call expect_miss,tm2_selftest_missing,$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECKS_OUT)/no.gds \
 		--report $(CHECKS_OUT)/tm2_selftest_missing.rpt,no GDS)
+
+# the scan inputs' reach in the functional mode, the proof behind the chip's func exception on scan_in
+
+SCAN_PROOF_CHIP_NETLIST ?= build/mlfr_chip/final.v
+SCAN_PROOF_CORE_NETLIST ?= build/mlfr_core/final.v
+SCAN_PROOF_ARGS = --netlist $(SCAN_PROOF_CHIP_NETLIST) $(SCAN_PROOF_CORE_NETLIST) --top mlfr_chip \
+	--liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	--passive bondpad_70x70 --inputs 'scan_in[0]' 'scan_in[1]' --enable scan_en --sdc constraints/mlfr_chip.func.sdc
+
+.PHONY: scan-data-proof scan-data-proof-selftest
+
+scan-data-proof: | $(CHECKS_OUT)
+	$(call check_run,scan_data_proof,python3 scripts/scan_data_proof.py check $(SCAN_PROOF_ARGS) --report $(CHECKS_OUT)/scan_data_proof.rpt)
+
+scan-data-proof-selftest: | $(CHECKS_OUT)
+	$(call check_run,scan_data_proof_selftest,python3 scripts/scan_data_proof.py selftest $(SCAN_PROOF_ARGS) --substitute test_mode --work $(CHECKS_OUT)/scan_data_proof_selftest)
