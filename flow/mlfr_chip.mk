@@ -75,15 +75,10 @@ CHIP_LEFS := $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2_st
 CHIP_CELL_GDS := $(CHIP_PLATFORM)/gds/sg13g2_io.gds $(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds
 CHIP_DIE_UM = $(shell python3 -c 'print(round($(CHIP_CORE_UM) + 760.0, 3))')
 
-# the kit's SRAM layouts hold empty BITKIT marker cells, and without the block's GDS the chip is streamed with an
-# empty mlfr_core, which the log says
+# The kit's SRAM layouts hold empty BITKIT marker cells. Without the block's GDS the chip is streamed with an empty
+# mlfr_core, which the log says. The recipe looks for that GDS itself, because in a clean build make reads this file
+# before the block's GDS is written.
 CHIP_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_.*
-ifeq ($(wildcard $(CHIP_CORE_GDS)),)
-CHIP_MERGE_GDS := $(CHIP_CELL_GDS)
-CHIP_EMPTY_CELLS := mlfr_core|$(CHIP_EMPTY_CELLS)
-else
-CHIP_MERGE_GDS := $(CHIP_CELL_GDS) $(CHIP_CORE_GDS)
-endif
 
 $(CHIP_BUILD)/klayout.lyt: $(CHIP_PLATFORM)/sg13g2.lyt $(CHIP_BUILD)/mlfr_core.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(CHIP_PLATFORM)/sg13g2.lyt --output $@ \
@@ -95,20 +90,26 @@ $(CHIP_BUILD)/sealring.gds: $(CHIP_BUILD)/final.odb
 	  -rd output=$@ > $(CHIP_BUILD)/logs/sealring.log 2>&1 || (tail -20 $(CHIP_BUILD)/logs/sealring.log; exit 1)
 
 $(CHIP_BUILD)/unfilled.gds: $(CHIP_BUILD)/final.odb $(CHIP_BUILD)/klayout.lyt $(CHIP_BUILD)/sealring.gds $(wildcard $(CHIP_CORE_GDS))
-	@test -f "$(CHIP_CORE_GDS)" || echo "mlfr_chip: $(CHIP_CORE_GDS) is missing, so the chip GDS holds an empty mlfr_core"
-	GDS_ALLOW_EMPTY="$(CHIP_EMPTY_CELLS)" timeout 3600 klayout -zz -rd design_name=mlfr_chip -rd in_def=$(CHIP_BUILD)/final.def \
-	  -rd in_files="$(CHIP_MERGE_GDS)" -rd seal_file=$(CHIP_BUILD)/sealring.gds -rd out_file=$@ \
+	if test -f "$(CHIP_CORE_GDS)"; then merge="$(CHIP_CELL_GDS) $(CHIP_CORE_GDS)"; empty="$(CHIP_EMPTY_CELLS)"; \
+	else echo "mlfr_chip: $(CHIP_CORE_GDS) is missing, so the chip GDS holds an empty mlfr_core"; \
+	  merge="$(CHIP_CELL_GDS)"; empty="mlfr_core|$(CHIP_EMPTY_CELLS)"; fi; \
+	echo "$$empty" > $(CHIP_BUILD)/empty_cells.txt; \
+	GDS_ALLOW_EMPTY="$$empty" timeout 3600 klayout -zz -rd design_name=mlfr_chip -rd in_def=$(CHIP_BUILD)/final.def \
+	  -rd in_files="$$merge" -rd seal_file=$(CHIP_BUILD)/sealring.gds -rd out_file=$@ \
 	  -rd tech_file=$(CHIP_BUILD)/klayout.lyt -rd layer_map=$(CHIP_PLATFORM)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(CHIP_BUILD)/logs/stream.log 2>&1 || (tail -20 $(CHIP_BUILD)/logs/stream.log; exit 1)
 
+# the kit's metal filler on a view without the block, then that fill and the Activ and GatPoly fill in the chip
 $(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/unfilled.gds $(CHIP_SCRIPTS)/fill.py $(CHIP_SCRIPTS)/check_gds.py
+	$(CHIP_KLAYOUT) -r $(CHIP_SCRIPTS)/fill.py -rd source=$(CHIP_BUILD)/unfilled.gds -rd view=$(CHIP_BUILD)/fill_view.gds \
+	  -rd block_um=$(CHIP_CORE_UM) > $(CHIP_BUILD)/logs/fill_view.log 2>&1 || (tail -20 $(CHIP_BUILD)/logs/fill_view.log; exit 1)
 	$(CHIP_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_BUILD)/metal_filled.gds -rd no_activ \
-	  $(CHIP_BUILD)/unfilled.gds > $(CHIP_BUILD)/logs/fill_metal.log 2>&1 || (tail -20 $(CHIP_BUILD)/logs/fill_metal.log; exit 1)
-	$(CHIP_KLAYOUT) -r $(CHIP_SCRIPTS)/fill.py -rd source=$(CHIP_BUILD)/metal_filled.gds -rd target=$(CHIP_BUILD)/filled.gds \
-	  -rd block_um=$(CHIP_CORE_UM) \
+	  $(CHIP_BUILD)/fill_view.gds > $(CHIP_BUILD)/logs/fill_metal.log 2>&1 || (tail -20 $(CHIP_BUILD)/logs/fill_metal.log; exit 1)
+	$(CHIP_KLAYOUT) -r $(CHIP_SCRIPTS)/fill.py -rd source=$(CHIP_BUILD)/unfilled.gds -rd metal=$(CHIP_BUILD)/metal_filled.gds \
+	  -rd target=$(CHIP_BUILD)/filled.gds -rd block_um=$(CHIP_CORE_UM) \
 	  > $(CHIP_BUILD)/logs/fill_activ.log 2>&1 || (tail -20 $(CHIP_BUILD)/logs/fill_activ.log; exit 1)
 	$(PYTHON_EXE) $(CHIP_SCRIPTS)/check_gds.py $(CHIP_BUILD)/final.def $(CHIP_BUILD)/filled.gds \
-	  $(CHIP_BUILD)/reports/gds.rpt "$(CHIP_EMPTY_CELLS)"
+	  $(CHIP_BUILD)/reports/gds.rpt "$$(cat $(CHIP_BUILD)/empty_cells.txt)"
 	mv $(CHIP_BUILD)/filled.gds $@
 
 chip-clean:

@@ -211,6 +211,91 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 24 "$diode_feeds antenna diode rails joined to the core ring"
+
+# ring taps above and below the block
+# The straps run east to west and meet only the ring's left and right sides, so the top and bottom supply pads
+# would reach the grid through the ring corners alone. Each block supply pin that ends on the upper or lower
+# edge therefore runs on in a 10 um TopMetal1 tap to its net's ring side. A tap that would come within 2 um of
+# other TopMetal1, such as a pad feed or a diode rail's via stack, is left out, so that its cuts keep their
+# spacing to those already there.
+proc topmetal1_boxes {net} {
+  set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getWireShapeType] eq "RING"} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[$via getTopLayer] ne $topmetal1 && [$via getBottomLayer] ne $topmetal1} {
+          continue
+        }
+      } elseif {[$box getTechLayer] ne $topmetal1} {
+        continue
+      }
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+set topmetal1 [$tech findLayer TopMetal1]
+set tap_width [ord::microns_to_dbu 10.0]
+set tap_clearance [ord::microns_to_dbu 2.0]
+set occupied [concat [topmetal1_boxes [$block findNet VDD]] [topmetal1_boxes [$block findNet VSS]]]
+set taps {}
+set left_out {}
+foreach iterm [[$block findInst u_core] getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [lsearch {VDD VSS} [$net getName]] < 0} {
+    continue
+  }
+  set net_name [$net getName]
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer pin
+    if {$layer ne $topmetal1} {
+      continue
+    }
+    foreach side {north south} {
+      set edge [expr {$side eq "north" ? [$pin yMax] == [$core yMax] : [$pin yMin] == [$core yMin]}]
+      set middle [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set key "$net_name $side $middle"
+      if {!$edge || [dict exists $taps $key] || [dict exists $left_out $key]} {
+        continue
+      }
+      set ring [ring_side $net $side $core]
+      set x1 [expr {$middle - $tap_width / 2}]
+      set x2 [expr {$middle + $tap_width / 2}]
+      if {$side eq "north"} {
+        set tap [odb::new_Rect $x1 [$core yMax] $x2 [$ring yMax]]
+      } else {
+        set tap [odb::new_Rect $x1 [$ring yMin] $x2 [$core yMin]]
+      }
+      set clear 1
+      foreach box $occupied {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx1 < [$tap xMax] + $tap_clearance && $bx2 > [$tap xMin] - $tap_clearance &&
+            $by1 < [$tap yMax] + $tap_clearance && $by2 > [$tap yMin] - $tap_clearance} {
+          set clear 0
+        }
+      }
+      if {!$clear} {
+        dict set left_out $key 1
+        continue
+      }
+      dict set taps $key 1
+      set swire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $swire $topmetal1 [$tap xMin] [$tap yMin] [$tap xMax] [$tap yMax] STRIPE
+      add_cuts $swire $tap $ring
+    }
+  }
+}
+utl::info FLW 25 "[dict size $taps] block supply pin ends tapped to the ring above and below the block, [dict size $left_out] left out"
+
 $block setCoreArea $chip_core
 
 check_tm2_spacing $build/reports/tm2_spacing.rpt
