@@ -326,16 +326,28 @@ database in an order that the router later reads as non-orthogonal
 Session         Corner   Mode    Work
 =============== ======== ======= ======================================================
 setup           slow     func    slew and capacitance with a margin of 20%, then setup
-hold            fast     func    hold, keeping 4.5 ns of fast setup slack in place of
-                                 the slow corner's
-hold            fast     shift   hold, the same
-hold            slow     func    hold, keeping 0.05 ns of setup slack
-hold            slow     shift   hold, the same
+hold            slow     func    hold by ``repair_timing``, keeping 0.05 ns of setup
+                                 slack, then the setup slack of every endpoint below
+                                 3 ns written for the later sessions
+hold            slow     shift   delay cells at the pins that miss hold
+hold            fast     func    the same
+hold            fast     shift   the same
 sizing          slow     func    setup by sizing and pin swaps, the hold cells untouched
 =============== ======== ======= ======================================================
 
-Where ``repair_timing`` leaves a hold endpoint (RSZ-0064), a
-``sg13g2_dlygate4sd3_1`` goes in front of the pin if its setup slack allows.
+Only the slow func session runs ``repair_timing -hold``, because only there
+does the resizer see the setup that binds. Elsewhere a ``sg13g2_dlygate4sd3_1``
+goes in front of each pin that misses hold, up to three in a row, where the
+session's own setup slack keeps 0.5 ns (0.05 ns at slow) above the cell's delay
+and the slow func slack that the list gives keeps 0.05 ns above 0.85 ns a
+cell. A cell in front of a load pin delays only the paths that end there. On
+r10's routed block, ``repair_timing`` in the fast sessions took slow func setup
+from -0.89 to -2.74 ns, and in the slow shift session to -2.21 ns, with
+buffers on nets that also carry functional paths. The func sessions hold
+scan_en at 0 as sign-off does; the scan paths are repaired in the shift
+sessions. In the slow func session, a delay cell also goes in front of each
+pin that ``repair_timing`` gave up on (RSZ-0064).
+
 Cells that a session does not change are locked while the new ones are
 legalised, every net whose pins, cells or places changed loses its wires and
 is routed globally, and the list of such nets is passed on. ``eco.tcl`` then

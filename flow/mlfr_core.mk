@@ -76,29 +76,29 @@ $(CORE_BUILD)/route.odb: $(CORE_BUILD)/grt.odb $(CORE_FLOW)/drt.tcl $(CORE_FLOW)
 # routed ECO: the routed block extracted once per corner, repair sessions of one corner and one mode that edit,
 # legalise and route globally, then one detailed routing pass and a report per corner and mode
 define core_eco_spef
-$(CORE_BUILD)/route_$(1).spef: $(CORE_BUILD)/route.odb $(CORE_FLOW)/eco_repair.tcl $(CORE_FLOW)/settings_route.tcl
+$(CORE_BUILD)/route_$(1).spef: $(CORE_BUILD)/route.odb $(CORE_FLOW)/eco_repair.tcl $(CORE_FLOW)/settings_route.tcl $(CORE_FLOW)/settings_eco.tcl
 	$$(call core_run,eco_route_$(1),ECO_REPAIR=report ECO_CORNER=$(1) ECO_MODE=func ECO_INPUT=route.odb openroad -no_init -exit $(CORE_FLOW)/eco_repair.tcl)
 endef
 $(eval $(call core_eco_spef,slow))
 $(eval $(call core_eco_spef,fast))
 
 define core_eco
-$(CORE_BUILD)/$(5): $(CORE_BUILD)/$(4) $(CORE_BUILD)/route_$(2).spef $(CORE_FLOW)/eco_repair.tcl $(CORE_FLOW)/settings_route.tcl
+$(CORE_BUILD)/$(5): $(CORE_BUILD)/$(4) $(CORE_BUILD)/route_$(2).spef $(CORE_FLOW)/eco_repair.tcl $(CORE_FLOW)/settings_route.tcl $(CORE_FLOW)/settings_eco.tcl
 	$$(call core_run,eco_$(1)_$(2)_$(3),ECO_REPAIR=$(1) ECO_CORNER=$(2) ECO_MODE=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) openroad -no_init -exit $(CORE_FLOW)/eco_repair.tcl)
 endef
 $(eval $(call core_eco,setup,slow,func,route.odb,eco_setup.odb))
-$(eval $(call core_eco,hold,fast,func,eco_setup.odb,eco_hold_fast_func.odb))
-$(eval $(call core_eco,hold,fast,shift,eco_hold_fast_func.odb,eco_hold_fast_shift.odb))
-$(eval $(call core_eco,hold,slow,func,eco_hold_fast_shift.odb,eco_hold_slow_func.odb))
+$(eval $(call core_eco,hold,slow,func,eco_setup.odb,eco_hold_slow_func.odb))
 $(eval $(call core_eco,hold,slow,shift,eco_hold_slow_func.odb,eco_hold_slow_shift.odb))
-$(eval $(call core_eco,sizing,slow,func,eco_hold_slow_shift.odb,eco_hold.odb))
+$(eval $(call core_eco,hold,fast,func,eco_hold_slow_shift.odb,eco_hold_fast_func.odb))
+$(eval $(call core_eco,hold,fast,shift,eco_hold_fast_func.odb,eco_hold_fast_shift.odb))
+$(eval $(call core_eco,sizing,slow,func,eco_hold_fast_shift.odb,eco_hold.odb))
 
-$(CORE_BUILD)/eco.odb: $(CORE_BUILD)/eco_hold.odb $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/settings_route.tcl
+$(CORE_BUILD)/eco.odb: $(CORE_BUILD)/eco_hold.odb $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/settings_route.tcl $(CORE_FLOW)/settings_eco.tcl
 	$(call core_run,eco,openroad -no_init -exit $(CORE_FLOW)/eco.tcl)
 
 # reports of the ECO's database, each a target of its own, so that a failed report leaves eco.odb in place
 define core_eco_report
-$(CORE_BUILD)/reports/eco_timing_$(1)_$(2).txt: $(CORE_BUILD)/eco.odb $(CORE_FLOW)/eco_repair.tcl
+$(CORE_BUILD)/reports/eco_timing_$(1)_$(2).txt: $(CORE_BUILD)/eco.odb $(CORE_FLOW)/eco_repair.tcl $(if $(filter shift,$(2)),$(CORE_BUILD)/reports/eco_timing_$(1)_func.txt)
 	$$(call core_run,eco_report_$(1)_$(2),ECO_REPAIR=report ECO_CORNER=$(1) ECO_MODE=$(2) ECO_INPUT=eco.odb openroad -no_init -exit $(CORE_FLOW)/eco_repair.tcl)
 endef
 CORE_ECO_REPORTS := slow_func slow_shift fast_func fast_shift

@@ -527,3 +527,76 @@ corner: the fast hold sessions' cells took the setup session's -0.89 ns to
 only part of it. The final stage therefore keeps ``route.odb``. A hold
 session at the slow corner before the fast ones, or a slow-corner setup guard
 in the fast sessions, is the next thing to try; neither was run.
+
+r14: routed ECO with one hold repair at the slow corner
+-------------------------------------------------------
+
+The ECO stage was changed after r12 and run on a copy of r10's ``route.odb``
+(r13's clean build later wrote a byte-identical ``hold.odb`` and the same
+global route). Only the slow func hold session runs ``repair_timing -hold``;
+the slow shift and both fast sessions put delay cells in front of the pins
+that miss hold, guarded by the slow func setup slack that the slow func
+session lists. The func sessions hold scan_en at 0 as sign-off does; before,
+they left it free and timed the scan paths against the func period, which
+gave 1,796 setup misses on ``route.odb`` against sign-off's 566. A first
+try in which the slow shift session still ran ``repair_timing -hold`` took
+the slow func setup estimate from -0.89 to -2.21 ns with 239 buffers on nets
+that also carry functional paths. The detailed route ran on eight threads
+beside other runs.
+
+=================== ======== ====================================================
+Session             Seconds  Result in the session (estimated wires)
+=================== ======== ====================================================
+setup slow func     123      -2.024 to -0.893 ns, 566 to 32 misses; slew misses
+                             106 to 46, capacitance 110 to 38; 99 cells added
+hold slow func      63       -0.561 to +0.050 ns, 201 cells
+hold slow shift     50       -0.195 to +0.002 ns, 11 delay cells
+hold fast func      60       -0.380 to -0.037 ns, 537 delay cells, 2 pins left
+                             for want of slow setup slack
+hold fast shift     53       -0.314 to -0.037 ns, 22 delay cells
+sizing slow func    69       -1.039 to -0.888 ns
+route               3,864    79 violations after 20 iterations; 30 antenna
+                             nets repaired, then 124 after the second pass;
+                             2,339 nets routed again, 0 unrouted
+=================== ======== ====================================================
+
+Extracted again after the route, one session per corner and mode:
+
+=================== ============================== ==============================
+Corner and mode     route.odb (r10)                eco.odb (r14)
+=================== ============================== ==============================
+slow func setup     -2.024 ns, 566 misses,         -2.802 ns, 366 misses,
+                    TNS -192 ns                    TNS -157 ns
+slow func hold      -0.561 ns, 155 misses          +0.107 ns
+fast func hold      -0.535 ns, 522 misses          -0.111 ns, 22 misses
+slow shift          setup +2.51, hold -0.561 ns    setup +2.45, hold +0.107 ns
+fast shift hold     -0.535 ns                      -0.111 ns, 21 misses
+slew, capacitance   106 and 110 at slow            98 and 38 at slow
+router, antennas    437 violations, 1 net          124 violations, 0 nets
+=================== ============================== ==============================
+
+Hold at slow is met and the fast misses are down to 22 pins, among them the
+removal checks of spi_miso and spi_miso_en from spi_cs_n and one link table
+counter. Setup is worse at its worst path, although the number of misses and
+their total fell. The worst path, register_address[2] to table_read_data[9],
+now runs through a fanout tree of ``sg13g2_buf_1`` cells that the setup
+session's ``repair_design`` built: fanout58876 drives 0.444 pF at a slew of
+2.8 ns and takes 2.0 ns. The nets that a session makes have no parasitics
+until the block is routed again, so the session read them as free.
+
+r15: routed ECO with strong buffers in the setup session
+--------------------------------------------------------
+
+As r14, on the same ``route.odb``, with ``sg13g2_buf_1`` and ``sg13g2_buf_2``
+barred in the setup session and ``repair_timing`` there limited to sizing and
+pin swaps, so that its new nets would not be read as free. The session's
+estimate was the same (-2.024 to -0.884 ns), and the hold sessions added 203,
+11, 538 and 22 cells as in r14. The detailed route (8 threads, beside other
+runs) ended at 133 violations after the antenna round, 0 unrouted nets.
+Extracted again, slow func setup was -2.982 ns (333 misses, TNS -166 ns),
+slow hold +0.105 ns, fast func hold -0.123 ns (25 misses), slow shift setup
++1.85 ns, slew and capacitance misses 62 and 35 at slow. The worst path is
+r14's: with the weak buffers barred, ``repair_design`` built the same fanout
+tree from ``sg13g2_dlygate4sd3_1`` delay cells, which take 2.3 and 2.1 ns
+there. The setup session now bars the delay cells as well; that has not
+been run.

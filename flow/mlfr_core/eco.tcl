@@ -1,8 +1,9 @@
 source flow/common/open.tcl
 source flow/mlfr_core/settings.tcl
 source flow/mlfr_core/settings_route.tcl
+source flow/mlfr_core/settings_eco.tcl
 set started [clock seconds]
-set_thread_count $route_threads
+set_thread_count $eco_route_threads
 
 # one detailed routing pass serves all repair sessions. The router took 42 minutes at four threads for four
 # iterations on r08's routed block, however small the change, so the sessions only legalise their cells, route

@@ -1,6 +1,7 @@
 source flow/common/open.tcl
 source flow/mlfr_core/settings.tcl
 source flow/mlfr_core/settings_route.tcl
+source flow/mlfr_core/settings_eco.tcl
 set started [clock seconds]
 set_thread_count $flow_threads
 
@@ -20,11 +21,8 @@ set_routing_layers -signal $place_routing_layers -clock $cts_routing_layers
 set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $kit_dont_use
 
-# repairs leave scan_en free in func, so that scan paths are repaired too; a report holds it as sign-off does
-if {$mode eq "func" && $repair ne "report"} {
-    unset_case_analysis [get_ports scan_en]
-}
-
+# scan_en stays held in func as sign-off holds it: the shift sessions repair the scan paths, and a free
+# scan_en timed them against the func period here, where r10's shift hold cells read as -2.2 ns of func setup
 # a report extracts the wires with the capacitance of sign-off's corner, its max RC at slow and min RC at fast,
 # and keeps the SPEF beside the database. Extraction rewrites every wire in the order of its tree, and the router
 # then reads some of them back as non-orthogonal (DRT-1010), so no database is written after it. Repairs read
@@ -32,11 +30,17 @@ if {$mode eq "func" && $repair ne "report"} {
 if {$repair eq "report"} {
     set name [file rootname [file tail $input]]_timing_${role}_$mode
     set spef [file rootname $input]_$role.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
-    set scale [dict get $eco_rc_scale $role]
-    adjust_rc -gndc_factor $scale -cc_factor $scale
-    write_spef $spef
+
+    # a shift report reads the SPEF that the func report of the same database and corner wrote
+    if {$mode eq "func"} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
+        set scale [dict get $eco_rc_scale $role]
+        adjust_rc -gndc_factor $scale -cc_factor $scale
+        write_spef $spef
+    } elseif {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
+        flow_fail "eco report $role $mode: $spef is missing or older than $input; run the func report first"
+    }
 } else {
     set name eco_${repair}_${role}_$mode
     set spef $build/route_$role.spef
@@ -103,38 +107,65 @@ global_route -start_incremental -allow_congestion
 # wires. It buffers most slew and capacitance misses so, but not every net detoured round the SRAMs (RSZ-0075).
 # Global-route parasitics would serve it, but the guides of routed nets stop its tree builder (RSZ-0074).
 if {$repair eq "setup"} {
+    # a net that a session makes has no parasitics until the block is routed again, so the buffers added here
+    # are strong ones, and setup is won by sizing and pin swaps, which keep the nets. In run r14 the fanout
+    # trees of sg13g2_buf_1 that repair_design built read 2 ns slower once routed (slow setup -0.89 to -2.80 ns).
+    set_dont_use $eco_setup_dont_use
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     puts $stream [electrical_line "after repair_design"]
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
 } elseif {$repair eq "sizing"} {
     # after the hold cells, setup is won back by sizing and pin swaps alone, and the hold cells are kept as they
     # are: sized up, a delay cell became a plain buffer and reopened hold at the fast corner
     set_dont_touch [get_cells -quiet {hold* eco_delay_*}]
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
 } else {
-    # a session at the fast corner cannot see setup at the slow one, where each cell takes about twice as long.
-    # Hold cells there leave the fast setup slack above a margin that stands in for the slow corner's. Without
-    # it, the fast hold cells took the slow func setup of r08's routed block from -3.4 to -6.7 ns.
+    # repair_timing runs only in the slow func session, where it sees the setup that sign-off judges, and
+    # writes the endpoints' setup slack for the other sessions. They give delay cells only to pins that keep
+    # that slack, one cell at a pin: on r10's routed block the fast sessions' repair_timing took slow func
+    # setup from -0.89 to -2.74 ns, and the slow shift session's to -2.21 ns, with buffers on shared nets.
     set reserve [dict get $eco_hold_setup_margins $role]
-    repair_timing -hold -hold_margin [dict get $hold_margins $role] -setup_margin $reserve \
-        -max_buffer_percent $cts_hold_buffer_percent
+    set guarded [expr {$role ne "slow" || $mode ne "func"}]
+    set slow_slack {}
+    if {$guarded} {
+        set file $build/$eco_slow_slack
+        if {![file exists $file]} {
+            flow_fail "eco hold $role $mode: $file is missing; the slow func hold session writes it"
+        }
+        set list [open $file]
+        foreach line [split [string trim [read $list]] "\n"] {
+            dict set slow_slack [lindex $line 0] [lindex $line 1]
+        }
+        close $list
+    } else {
+        repair_timing -hold -hold_margin [dict get $hold_margins $role] -setup_margin $reserve \
+            -max_buffer_percent $cts_hold_buffer_percent
+    }
 
-    # repair_timing gives up on a few endpoints (RSZ-0064); a delay cell goes in front of each pin it left,
-    # where setup keeps the same margin with the cell's own delay on top
+    # a delay cell goes in front of each pin that still misses hold (in the slow func session those that
+    # repair_timing gave up on, RSZ-0064), where setup keeps its margin with the cell's own delay on top
     set inserted 0
     set skipped {}
     for {set round 0} {$round < $eco_hold_rounds} {incr round} {
         # path ends do not outlive the next timing query, so their pins are taken first
         set misses {}
-        foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
             dict set misses [get_full_name [get_property $end endpoint]] [get_property $end slack]
         }
         set count 0
         dict for {pin_name slack} $misses {
             if {[string first / $pin_name] < 0 || [dict exists $skipped $pin_name]} continue
-            if {[get_property [get_pins $pin_name] slack_max] < $reserve + $eco_hold_cell_delay} {
+            set room [expr {[get_property [get_pins $pin_name] slack_max] - $reserve - $eco_hold_cell_delay}]
+            if {$guarded} {
+                set slow [expr {[dict exists $slow_slack $pin_name] ? [dict get $slow_slack $pin_name] : $eco_slow_slack_listed}]
+                set room [expr {min($room, $slow - $eco_hold_slow_reserve - $eco_hold_cell_slow_delay)}]
+            }
+            if {$room < 0} {
                 dict set skipped $pin_name $slack
                 continue
+            }
+            if {$guarded} {
+                dict set slow_slack $pin_name [expr {$slow - $eco_hold_cell_slow_delay}]
             }
             incr inserted
             incr count
@@ -145,7 +176,18 @@ if {$repair eq "setup"} {
     }
     puts $stream "delay cells $inserted, endpoints left for want of setup slack [dict size $skipped]"
     dict for {pin slack} $skipped {
-        puts $stream [format "  %s hold %.3f" $pin [sta::time_sta_ui $slack]]
+        puts $stream [format "  %s hold %.3f" $pin $slack]
+    }
+
+    # slow func setup slack for the later sessions, for every endpoint below the listed bound
+    if {!$guarded} {
+        set list [open $build/$eco_slow_slack w]
+        foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                         -slack_max $eco_slow_slack_listed] {
+            puts $list [format "%s %.4f" [get_full_name [get_property $end endpoint]] \
+                [sta::time_sta_ui [get_property $end slack]]]
+        }
+        close $list
     }
 }
 

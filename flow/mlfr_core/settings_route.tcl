@@ -32,14 +32,3 @@ set route_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 20
 set route_antenna_rounds 1
 
-# routed ECO
-set eco_setup_margin 0.02
-set eco_slew_margin 20
-set eco_cap_margin 20
-# sign-off's max RC at slow and min RC at fast: the extraction rules' capacitance times 1.12 and 0.88
-set eco_rc_scale {slow 1.12 fast 0.88}
-# setup slack that hold repair keeps; at fast it stands in for the slow corner, where cells take about twice as long
-set eco_hold_setup_margins {fast 4.5 slow 0.05}
-set eco_hold_cell sg13g2_dlygate4sd3_1
-set eco_hold_cell_delay 1.0
-set eco_hold_rounds 3

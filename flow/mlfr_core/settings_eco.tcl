@@ -1,0 +1,21 @@
+set eco_setup_margin 0.02
+set eco_slew_margin 20
+set eco_cap_margin 20
+# buffers that the setup session may not add: the weak ones, and the delay cells, which repair_design took for
+# fanout buffers once the weak ones were barred (run r15)
+set eco_setup_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# sign-off's max RC at slow and min RC at fast: the extraction rules' capacitance times 1.12 and 0.88
+set eco_rc_scale {slow 1.12 fast 0.88}
+# setup slack that hold repair keeps at its own corner
+set eco_hold_setup_margins {fast 0.5 slow 0.05}
+set eco_hold_cell sg13g2_dlygate4sd3_1
+set eco_hold_cell_delay 1.0
+set eco_hold_rounds 3
+# the other hold sessions' guard: slow func setup slack per endpoint from the slow func hold session, listed up to
+# 3 ns, and the delay cell's slow delay with a light load (0.66 to 0.81 ns in the slow Liberty)
+set eco_slow_slack eco_hold_slow_func.slack
+set eco_slow_slack_listed 3.0
+set eco_hold_slow_reserve 0.05
+set eco_hold_cell_slow_delay 0.85
+# the ECO's detailed route runs beside other work, at a count of its own
+set eco_route_threads 8
