@@ -284,14 +284,21 @@ Routing
 -------
 
 Global routing (``grt.tcl``) runs on Metal2 to Metal5 with the platform's
-track pitches, a resource adjustment of 0.65 on Metal2, 0.35 on Metal3 and
-0.15 above, and ten congestion iterations. The global router counts no
-vertical track over the SRAMs. Their Metal4 obstructions are stripes 2.29 um
-wide every 5.62 um, which leave tracks between them that the detailed router
-can use, but the global router blocks the whole gcell. Overflow inside a
-macro's outline is therefore written to ``reports/grt_overflow.txt`` and
-passed on, and overflow outside the macros over 1,500 tracks stops the
-flow.
+track pitches, a resource adjustment of 0.65 on Metal2, 0.2 on Metal3, 0.15
+on Metal4 and 0.05 on Metal5, and ten congestion iterations. The global
+router counts no track over the SRAMs, and the detailed router finds none
+for a vertical wire there either. An SRAM's Metal4 is covered edge to edge by
+its VDD!, VDDARRAY! and VSS! pins and the obstructions between them, which
+leave slits of 0.26 um, and the grid's Metal5 straps cross the macro every
+7.5 um. A net that the global router sends through an SRAM's outline can
+change rows there only by landing Metal4 on a supply pin. In r10 a clock net
+and five signal nets were shorted so to the supply pins of u_data_3 and
+u_data_2. They had been pushed out of the right-hand mouths of the two
+middle channels, which carry about 300 nets each on Metal3 and Metal5,
+against about 130 to 200 at the outer channels. Metal3 and Metal5 therefore
+keep fewer tracks back than Metal2. The overflow inside and outside the
+macros' outlines is written to ``reports/grt_overflow.txt``, and more than
+100 tracks inside or 1,500 outside stops the flow.
 
 Nets that cross the data column, or leave its channels, are detoured round
 the SRAMs, and the placement estimate had left single small gates driving

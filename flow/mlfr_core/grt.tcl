@@ -23,9 +23,10 @@ file delete -force $reports/grt_congestion.rpt
 global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $reports/grt_congestion.rpt \
     -allow_congestion -verbose
 
-# the global router counts no vertical track over the SRAMs, although their Metal4 obstructions are stripes
-# 2.29 um wide every 5.62 um and leave two tracks in each gap for the detailed router. Overflow inside a macro's
-# outline is therefore reported and passed on, and any overflow outside one stops the flow.
+# the detailed router cannot follow a global route through an SRAM. Its Metal4 is covered edge to edge by the
+# VDD!, VDDARRAY! and VSS! pins and the obstructions between them, and the grid's Metal5 straps cross it every
+# 7.5 um, so a net there changes rows only by landing Metal4 on a supply pin. Overflow inside the macros'
+# outlines is therefore limited as well as overflow outside them.
 set macros [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
 set scale [[ord::get_db_block] getDbUnitsPerMicron]
 set inside 0
@@ -53,9 +54,9 @@ puts $stream "overflow inside macros $inside"
 puts $stream "overflow outside macros $outside"
 close $stream
 puts "grt: overflow $inside inside macros, $outside outside"
-if {$outside > $grt_overflow_outside} {
+if {$outside > $grt_overflow_outside || $inside > $grt_overflow_inside} {
     write_db $build/grt_failed.odb
-    flow_fail "global route: overflow $outside outside the macros, see $reports/grt_congestion.rpt"
+    flow_fail "global route: overflow $inside inside the macros and $outside outside, see $reports/grt_congestion.rpt"
 }
 
 # repair on global-route parasitics. Nets that cross the data column or leave the channels are detoured

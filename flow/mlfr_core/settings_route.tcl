@@ -16,10 +16,13 @@ set grt_congestion_iterations 10
 # overflow outside the macros up to this many tracks is left to the detailed router; ten iterations left 986
 # after the descriptor was moved, at the channel mouths on the column's right edge
 set grt_overflow_outside 1500
+# overflow inside the SRAMs' outlines ends as shorts on their supply pins, as the 654 tracks of r10 did
+set grt_overflow_inside 100
 set route_threads 14
-# the read data leaves the channels to the right on Metal3 and Metal5, so Metal3 keeps more of its tracks than
-# Metal2, which carries the pins
-set grt_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+# the read data leaves the channels on Metal3 and Metal5, and the mouths of the two middle channels carry about
+# 300 nets each. With 0.35 and 0.15 on those layers the global router found the mouths full and sent the rest
+# across the SRAMs, so Metal3 and Metal5 keep fewer tracks back; Metal2 carries the pins.
+set grt_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.05}
 set grt_slew_margin 20
 set grt_cap_margin 20
 set grt_setup_margin 0.1
