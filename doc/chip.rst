@@ -319,8 +319,20 @@ the same line on VDD across the VSS ring.
 chip-pdn also runs check_power_grid on VDD and VSS and fails when a shape or
 a cell's supply pin is not connected.
 
-The chip's share of the static drop is 1% of the supply (12 mV at 1.2 V). It
-has not been analysed yet, since that needs the block's power.
+The straps run east to west and meet only the ring's left and right sides, so
+the top and bottom core supply pads reached the grid through the ring corners
+alone. With the block's 97 mW (run r10), VDD then dropped 1.12% and the left
+VDD pad carried 45 of the 81 mA. Each of the block's TopMetal1 supply pins
+that ends on its upper or lower edge therefore continues as a 10 um TopMetal1
+tap to its net's ring side, joined to it by a column of cuts. A tap that would
+come within 2 um of other TopMetal1, such as a pad feed or a diode rail's via
+stack, is left out. On r10's block the flow draws 120 taps.
+
+The chip's share of the static drop is 1% of the supply (12 mV at 1.2 V). With
+the taps, sign-off's ir check on r10's block gave 0.167% (2.0 mV) on VDD and
+0.371% (4.45 mV) on VSS, with 7.0, 34.5 and 39.5 mA from the left, top and
+bottom VDD pads. The highest current through a cut is 6.8 mA per TopVia2 cut,
+68% of the limit, at the tap beside the top VSS feed.
 
 Timing constraints
 ------------------
@@ -442,10 +454,17 @@ GDS
 chip-gds streams final.def with the flow's KLayout script and merges the
 layouts of the pads, bond pads and standard cells (the antenna diodes) with the
 block's GDS, which carries its SRAMs. Without build/mlfr_core/final.gds the
-cell ``mlfr_core`` stays empty, and the target says so. The kit's sealring.py
-draws the seal ring on the die edge, 25 to 36.4 um in. The kit's filler.py
-fills Metal1 to TopMetal2 inside the seal ring (``-rd no_activ``), because its
-Activ and GatPoly step flattens the whole die. flow/mlfr_chip/fill.py fills
+cell ``mlfr_core`` stays empty, and the target says so. The recipe looks for
+that file when it runs: until r13 make decided it when it read the makefile,
+so a clean ``make signoff`` streamed the chip with an empty block and the
+kit's filler covered the block's outline. The kit's sealring.py draws the seal
+ring on the die edge, 25 to 36.4 um in. The kit's filler.py fills Metal1 to
+TopMetal2 inside the seal ring (``-rd no_activ``), because its Activ and
+GatPoly step flattens the whole die. It runs on a view of the chip without the
+block, in which fill.py has drawn a keep-out over the block's outline and
+3.1 um round it, and fill.py copies that fill into the chip. No chip fill
+therefore lies over the block or within 3 um of it, and the metal filler
+takes about 35 s instead of 8 minutes. flow/mlfr_chip/fill.py then fills
 Activ and GatPoly in tiles of 2 by 2 cells of 5 um, one Activ square of 3.6 um
 and three GatPoly squares of 4.1 um, 1.15 um from Activ and 0.9 um from each
 other. The tiles go inside the seal ring and outside every cell's outline (the
@@ -623,13 +642,15 @@ found no violation among 106 polygons. DRC, LVS and the chip's level check
 were not run on this layout.
 
 In run r10 the whole ``signoff run signoff/mlfr_chip.toml`` ran on the block of
-that run. Slack fails only on scan_in[0] and scan_in[1] into the block (setup
--0.33 ns, hold -0.11 ns at slow) and electrical only on spi_miso. LVS passes
-everything but the block itself, which has no passing drc and lvs run of its
-own. DRC finds Activ and GatPoly below the kit's density minimums (AFil.g,
-GFil.g, and AFil.g2 in 55 windows of 800 um), all over the data column,
-because the kit's SRAM layouts hold empty bit-cell placeholders, and 7,471
-TopMetal1 fill markers (TM1Fil.c, 3 um from fill to TopMetal1) over the
-block, and 3 Metal3 fill markers (M3Fil.c) at its left edge. The
-gate-level simulation fails with the block as RTL (verification document,
-Gate-level runs).
+that run, and r13 repeated it from a clean checkout. Both streamed the chip
+with an empty block, so their DRC figures (Activ and GatPoly density, 7,471
+TM1Fil.c and 3 M3Fil.c markers) describe the chip's fill over an empty
+outline, not the block's SRAMs. In run r17, on the same block with the
+block's GDS merged, the fill taps and constraints above, every check but drc
+and lvs passed except electrical (spi_miso), mutants and the level check. Its
+DRC, run once on a slightly earlier build, found the block's own metal fill
+too sparse for the global Metal2 density and some 800 um windows, the
+block's TopMetal2 fill under the chip's straps (TM2Fil.c), and off-grid
+Metal1 pins inside the kit's SRAM cells; tb/pending lists them. The
+gate-level simulation passes since the bench's power-up was corrected
+(verification document, Gate-level runs).

@@ -38,6 +38,16 @@ r11    f967128        routed     -4.088    -207      -0.262              381    
                       ECO                                                                     default (record r11)
 r12    f967128        routed     -2.527    -372      -0.254              103                  routed ECO on r10's block: hold nearly
                       ECO                                                                     closed, setup worse (record r12)
+r13    f967128        routed     -2.024    -192      -0.561    1,333    437   1,863,347      make signoff from a clean clone of
+                                                                                              424724c, r10's block again (record r13)
+r14    f967128        routed     -2.802    -157      +0.107              124                  one hold repair at slow, guarded delay
+                      ECO                                                                     cells; fanout trees cost setup (record r14)
+r15    f967128        routed     -2.982    -166      +0.105              133                  strong buffers only: delay cells taken
+                      ECO                                                                     instead (record r15)
+r16    f967128        routed     -2.199    -278      -0.683    205      0     1,863,113      Metal3 and Metal5 adjustments: block
+                                                                                              routes clean, DRC and LVS pass (record r16)
+r17    f967128        chip       +1.708              +0.753                                   chip with ring taps, fill off the block,
+                                                                                              bench and scan_in fixes (record r17)
 ====== ============== ========== ========= ========= ========= ======== ===== ============== ======================================
 
 r01: trial synthesis
@@ -600,3 +610,165 @@ r14's: with the weak buffers barred, ``repair_design`` built the same fanout
 tree from ``sg13g2_dlygate4sd3_1`` delay cells, which take 2.3 and 2.1 ns
 there. The setup session now bars the delay cells as well; that has not
 been run.
+
+r13: make signoff from a clean checkout
+---------------------------------------
+
+``make signoff`` ran on a clean clone of 424724c with an empty HOME, beside
+the runs r14 to r16 and four other jobs on the same machine. The build
+stages took 8,552 s from synthesis to both levels' GDS and views (detailed
+routing 5,476 s of it, against 3,883 s in r10 with the machine to itself).
+Every stage up to the routed block wrote the same database as r10:
+``hold.odb`` and ``route.odb`` are byte for byte identical, and so are the
+global-route and detailed-route reports. The first sign-off of the block was
+stopped after 22 minutes when the kernel ran out of memory with the other
+jobs and killed the command's own process; no report was written. The whole
+sign-off part of ``make signoff`` then ran again in the same clone, with the
+build stages up to date, in 2,946 s.
+
+=============== ======================================================================
+Step            Result
+=============== ======================================================================
+signoff-core    SIGNOFF OPEN, 21 passed; open: routing, antenna, drc, lvs, slack,
+                clocks, electrical (all as r10, record check passed)
+signoff-chip    SIGNOFF OPEN, 22 passed; open: mutants, gatesim, ir, drc, lvs, slack,
+                electrical, levels (as r10)
+clock-report    fails: skew 1.81 ns and insertion 4.24 ns at slow (as r10)
+ir-em-chip      fails: chip drop on VDD 1.12%
+flat-timing     fails: func slow setup -1.17 ns, hold -0.49 ns
+the other steps pass: scan shift, four-state on RTL and gates, hold share at both
+                levels, utilization, block IR and current density, TopMetal2
+                spacing, and every selftest
+=============== ======================================================================
+
+At 424724c the chip was streamed with an empty ``mlfr_core``: its makefile
+decided whether to merge the block's GDS when make read it, before the clean
+build had written that file. The chip's DRC figures of r10 and r13 (density
+and fill spacing) therefore describe the chip's fill over an empty outline.
+This is fixed in be543db; the chip runs since are r17.
+
+r16: global-route adjustments that keep nets out of the SRAMs
+-------------------------------------------------------------
+
+r10's routing, DRC and LVS misses were all at the edge of the data SRAMs
+u_data_3 and u_data_2. A clock net (clknet_6_32_0_clk_regs) and five signal
+nets made short Metal4 hops between Via4 cuts inside the SRAMs' outlines,
+each under a Metal5 strap of the SRAM grid and onto one of the SRAM's Metal4
+supply pins; the clock net landed on VDD! and VSS! in turn, which made the
+LVS short, and its Via4 pads the three M5.b markers. An SRAM's Metal4 is
+covered edge to edge by its supply pins and the obstructions between them,
+so a net inside an outline cannot change rows without such a hop. The global
+router had sent them there: the right-hand mouths of the two middle channels
+carry 313 and 298 nets against about 190 tracks a layer, and with
+``-allow_congestion`` the overflow (654 tracks inside the macros) went
+through the SRAMs. The check of the router's own markers on ``route.odb``
+found the same 54 markers as sign-off round u_data_2 and u_data_3 and none at
+the other pairs.
+
+With 0.2 on Metal3 and 0.05 on Metal5 in place of 0.35 and 0.15 (Metal5 is
+12% used over the block), global routing of r13's ``hold.odb`` (identical to
+r10's) gave:
+
+================================= ================== ==================
+Figure                            r10                r16
+================================= ================== ==================
+overflow inside / outside macros  654 / 679          61 / 144
+total overflow after 10 passes    1,349              239
+global wire length                9,211,075 um       9,066,916 um
+slow setup after repair           -0.629 ns          -0.661 ns
+slow TNS after repair             -106 ns            -157 ns
+stage time                        1,339 s (r13)      1,237 s
+detailed route                    437 markers        0 markers
+                                  3,883 s (r10)      3,241 s
+antenna nets after the round      1                  5
+================================= ================== ==================
+
+The detailed router reached 0 violations at its sixth optimization
+iteration and kept it through the antenna round's second route (1,997 to 0
+in five iterations). Both stages ran on the flow of e726646 in a work
+folder beside other runs; the final stage, the GDS and the views then ran in
+a clone of that commit over r13's build, with the stages up to global
+routing marked up to date (their inputs are unchanged in content).
+``signoff run signoff/mlfr_core.toml --record`` on the result:
+
+r17: the chip with its fixes, on r10's block
+--------------------------------------------
+
+Three faults of r10's chip were found and fixed, and the chip was judged on
+r10's block (which r13 rebuilt byte for byte):
+
+* The bench raised rst_n only in its first reset task, after the first clk
+  edge of some runs, and held spi_cs_n high from time 0, so from a random
+  start the SPI shift logic and the reorder assertions saw state that no
+  reset had cleared (verification document, Gate-level runs). Fixed in
+  e15f729.
+* The kit's scan flop keeps its scan data checks whatever its scan enable,
+  so the chip timed scan_in into the first flop of each chain in func
+  (setup -0.33 ns, hold -0.11 ns). The func constraints now bound scan_in by
+  one core period without a hold check, with ``make scan-data-proof``
+  (1f6eedd).
+* The chip's GDS held an empty block whenever make started before the
+  block's GDS existed, and the top and bottom core supply pads reached the
+  grid through the ring corners only. The stream now looks for the block's
+  GDS when it runs, the fill keeps 3 um off the block, and 120 TopMetal1
+  taps join the block's supply pins to the ring above and below it (be543db).
+
+``signoff run signoff/mlfr_chip.toml --only`` with every check but drc and
+lvs, into build/signoff/chip_r17 of the working build (12 minutes at four cores):
+
+================ ================================================================
+Check            Result
+================ ================================================================
+slack            pass: func setup +1.708 ns, hold +0.753 ns (fast); shift setup
+                 +7.47 ns, hold +3.15 ns
+gatesim          pass, 24 of 24
+ir               pass: VDD 0.167%, VSS 0.371% (4.45 mV); pad currents 7.0, 34.5
+                 and 39.5 mA from the left, top and bottom VDD pads (45.2, 20.8
+                 and 15.0 mA before)
+electrical       open: u_pad_spi_miso/pad at 10.25 pF
+mutants          open: 24 of 30 (80%, 85% needed)
+levels           open: the block is not signed off
+the rest         pass: lock, design, bench, coverage, size, equiv, rtl,
+                 structure, crossings, placement, macros, grid, routing,
+                 antenna, power (110.6 mW), corners, parasitics, clocks, sdc,
+                 constrained, exceptions
+================ ================================================================
+
+The chip's DRC with the block merged ran once, on the chip build before two
+last edits of the taps (three taps moved off diode via stacks, two strap
+pairs removed), in 75 minutes at four cores. The fill spacing markers of
+r10 (7,471 TM1Fil.c, 3 M3Fil.c) and the Activ and GatPoly density misses are
+gone; the latter had come from the empty block, not from the SRAMs. New with
+the block merged: global Metal2 density 33.24% against 35% (M2.j), M2Fil.h,
+M3Fil.h and M4Fil.h in 15, 9 and 6 windows inside the block, 5,854 TM2Fil.c
+markers from the block's own TopMetal2 fill under the chip's straps, 6
+TV2.b (fixed by the last edits), the block's 3 M5.b, and 9,728
+metal1_pin_Offgrid markers inside the kit's SRAM cells, which the block's run
+takes as black boxes. Five of the six extra decks were stopped by the kernel
+for want of memory (11 to 16 GB each) and are not judged. The whole chip run
+with ``--record`` was not made: its DRC alone is over an hour with the block
+merged.
+SIGNOFF OPEN, 23 passed; open: antenna, slack, clocks, electrical (1,450 s at
+twelve cores). Routing, DRC and LVS pass.
+
+=================== ============================== ==============================
+Figure              r10 and r13                    r16
+=================== ============================== ==============================
+slow func setup     -2.024 ns, 566 endpoints,      -2.199 ns, 910 endpoints,
+                    TNS -192 ns                    TNS -278 ns
+hold slow/typ/fast  -0.561 / -0.558 / -0.535 ns    -0.683 / -0.658 / -0.598 ns
+slew, capacitance   106 and 110 at slow            130 and 90 at slow
+antennas            1 net (372)                    5 nets (247.5 worst)
+routing, DRC, LVS   67 markers, 3 M5.b, 1 short    clean
+clock insertion     4.24 ns slow, 2.67 ns fast     4.16 ns slow, 2.59 ns fast
+clock skew          1.81 ns slow, 1.45 ns fast     1.72 ns slow, 1.37 ns fast
+IR drop             VDD 0.202%, VSS 0.114%         VDD 0.206%, VSS 0.105%
+current density     Metal1 at 59.6%                Metal1 at 55.2%
+hold buffers        909 cells, 0.80%               912 cells, 0.80%
+power               97.16 mW                       97.15 mW
+=================== ============================== ==============================
+
+The worst setup path moved to the reorder engine (u_reorder.s4_end to
+s5_dirty), and the hold misses are the buffer manager's scan paths as before,
+from the tree's skew. Scan shift passed on r16's final netlist (chains of
+7,951 and 7,950 flops). The chip was not rebuilt on this block.

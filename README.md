@@ -13,49 +13,70 @@ SRAM macros. It is hardened as the block `mlfr_core` inside the padded chip
 ![mlfr_core after routing](runs/pictures/mlfr_core_route.png)
 
 The design is **not signed off**. This is the first full pass: the RTL is
-frozen, both levels have been built to GDS, and `make signoff` has run the
-sign-off command in full at both levels with the project's own checks. Both
-levels end SIGNOFF OPEN with every failing check listed in tb/pending.
-Timing, the clock tree, routing cleanliness at one SRAM edge and the chip's
-gate-level simulation are open, as the table below says.
+frozen, both levels have been built to GDS, and `make signoff` has run from
+a clean checkout through the sign-off command at both levels and the
+project's own checks. Both levels end SIGNOFF OPEN with every failing check
+listed in tb/pending. The block's timing, its clock tree and electrical
+limits, five antenna nets, and at the chip the spi_miso pad load, the fill
+density with the block merged, LVS of the block as a macro and mutants are
+open, as the table below says.
 
 ## Targets
 
-Figures are from run r10 in runs/runs.rst: the frozen RTL of f967128, the
-flow of commit 9cc6168, `make signoff` in the working build from the clock
-tree on, with the whole `signoff run` of each level. The verdicts come from
-the last runs of each level with `--record`, made once tb/pending had been
-brought up to date (commit abb62d8), which wrote runs/signoff.csv. The bench
-and coverage figures are also those of `make ci`.
+Block figures are from run r16 in runs/runs.rst: the frozen RTL of f967128
+and the block flow of e726646 (global-route adjustments of 0.2 on Metal3 and
+0.05 on Metal5), from r13's clean-build hold database on, with the whole
+`signoff run signoff/mlfr_core.toml --record` (SIGNOFF OPEN). Chip figures
+are from run r17: the chip flow of be543db with the bench of e15f729 and
+the constraints of 1f6eedd, on r10's block (which r13 rebuilt byte for
+byte), judged by one `signoff run --only` of every check but drc and lvs,
+with drc from an earlier build of the same flow. The chip's whole run with `--record`
+was not made, so runs/signoff.csv still holds its r10 figures (pending row
+mlfr_chip:record).
 
 | Target | Bar | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, both modes, all corners | slack >= 0 | block: -2.02 ns func slow (566 endpoints, TNS -192 ns), met at typical (+2.39 ns) and fast and in shift; chip: -0.33 ns on scan_in only | signoff slack | open |
-| Hold, both modes, all corners | slack >= 0 | block: -0.56 ns at slow and typical on scan paths in the buffer manager, -0.53 ns at fast into the descriptor SRAM; shift hold at the FIFO pointer synchronizers met (-3.23 ns in r08); chip: -0.11 ns on scan_in only | signoff slack | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | block: 106 slew and 110 capacitance misses at slow (714 and 195 in r08); chip: spi_miso pad at 10.25 pF | signoff electrical | open |
-| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 4.24 ns at slow (2.44 to 3.92 ns flops, 3.70 to 4.24 ns clk_egress), 2.67 ns at fast | `make clock-report` on final.odb with final.spef | open |
-| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | 1.81 ns slow, 1.45 ns fast | `make clock-report` | open |
-| Hold buffers | < 10% of cell area | 0.80% in the block (909 cells, 14,835 um2), 0.80% with the chip's cells | `make hold-share`, `hold-share-chip` | met |
-| Static IR drop | 2% block, 1% chip, 3% together | block 0.20% (2.4 mV); chip 1.12% (13.4 mV) on VDD at the block, with the block's 97 mW from three VDD pads; 1.32% together | signoff ir, `make ir-em` | open at the chip |
-| Grid within the DC current limits of the LEF | met | block: worst Metal1 at 59.6% of the limit, every via under 5%; chip: worst TopMetal2 at 10.1% | `make ir-em`, `ir-em-chip` | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation on the chip's final GDS (106 TopMetal2 polygons, 102 wider than 5 um) | `make tm2-spacing` | met |
-| Core utilization | 53% | 55.93% (cells 1,863,347 um2, macros 1,492,577 um2, core 2449.44 um) | `make utilization` | over |
-| Routing | no violation, no open | block: 60 spacing and short markers and 7 supply shorts, all at one data SRAM's edge; 0 unrouted nets. Chip: clean | signoff routing | open |
-| DRC | none | block: 3 Metal5 spacing markers at that SRAM; chip: Activ and GatPoly density over the SRAMs' empty bit-cell placeholders, 7,471 TopMetal1 and 3 Metal3 fill spacing markers | signoff drc | open |
-| LVS | clean | block: one VDD, VSS and signal short at that SRAM; chip: the block counts as unchecked | signoff lvs | open |
-| Antennas | none | block 1 net (362 in r08); chip clean | signoff antenna | open |
+| Setup, both modes, all corners | slack >= 0 | block: -2.20 ns func slow (910 endpoints, TNS -278 ns), met at typical and fast and in shift; chip: +1.71 ns | signoff slack | open at the block |
+| Hold, both modes, all corners | slack >= 0 | block: -0.68 ns slow, -0.66 ns typical, -0.60 ns fast, on scan paths in the buffer manager; eg_clk output hold in shift down to -0.17 ns; chip: +0.75 ns | signoff slack | open at the block |
+| Slew, capacitance, fanout | Liberty and SDC limits | block: 130 slew and 90 capacitance misses at slow; chip: spi_miso pad at 10.25 pF against tables that end at 10 pF | signoff electrical | open |
+| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 4.16 ns at slow (2.44 to 3.85 ns flops, 3.61 to 4.16 ns clk_egress), 2.59 ns at fast | `make clock-report` on r16's final.odb with final.spef | open |
+| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | 1.72 ns slow, 1.37 ns fast | `make clock-report` | open |
+| Hold buffers | < 10% of cell area | 0.80% in the block (912 cells, 14,884 um2) | `make hold-share` | met |
+| Static IR drop | 2% block, 1% chip, 3% together | block 0.21% on VDD (r16); chip 0.167% on VDD and 0.371% on VSS with the ring taps (r17) | signoff ir, `make ir-em` | met |
+| Grid within the DC current limits of the LEF | met | block: worst Metal1 at 55.2% of the limit (r16); chip: worst cut at 68% (TopVia2 beside the top VSS feed) | `make ir-em`, `make ir-em-chip`, signoff ir | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation (22,980 facing pairs at chip-pdn; `make tm2-spacing` on the chip GDS) | `make tm2-spacing` | met |
+| Core utilization | 53% | 55.93% (cells 1,863,113 um2, macros 1,492,577 um2, core 2449.44 um) | `make utilization` | over |
+| Routing | no violation, no open | block: clean, 0 unrouted nets (437 router markers and 67 sign-off markers at u_data_3 in r10); chip: clean | signoff routing | met |
+| DRC | none | block: clean; chip with the block merged: global Metal2 density and Metal2 to Metal4 windows inside the block, the block's TopMetal2 fill under the chip's straps, off-grid Metal1 pins inside the kit's SRAM cells | signoff drc | open at the chip |
+| LVS | clean | block: clean; chip: the block counts as unchecked | signoff lvs | open at the chip |
+| Antennas | none | block: 5 nets, worst ratio 247.5 against 200; chip: clean | signoff antenna | open |
 | Crossings | every crossing listed and of its scheme | both levels pass | signoff crossings | met |
-| Gate-level simulation | every run from three random starts and all ones | block: 24 of 24 on the synthesised and final netlists; chip: 0 of 24 with the block as RTL | signoff gatesim | open at the chip |
-| Scan shift through every chain | every bit out, every reset-control flop toggled | pass on final.v: chains 7,951 (2 lockups) and 7,950 | `make scan-shift` | met |
-| No control output unknown after reset (Icarus) | none | pass on the RTL and on final.v inside the chip RTL | `make four-state`, `four-state-gates` | met |
-| Flat timing across the hierarchy | slack >= 0 | func slow: setup -1.17 ns (145 endpoints), hold -0.49 ns (150 endpoints) | `make flat-timing` | open |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 at both levels | signoff gatesim | met |
+| Scan shift through every chain | every bit out, every reset-control flop toggled | pass on r16's final.v: chains 7,951 (2 lockups) and 7,950 | `make scan-shift` | met |
+| Scan inputs in the functional mode | every load a scan data pin held off by scan_en | pass on r10's final netlists, selftest 6 of 6 edits rejected | `make scan-data-proof` | met |
+| No control output unknown after reset (Icarus) | none | pass on the RTL and on final.v inside the chip RTL (r13) | `make four-state`, `four-state-gates` | met |
+| Flat timing across the hierarchy | slack >= 0 | func slow: setup -1.17 ns, hold -0.49 ns (r13, r10's block) | `make flat-timing` | open |
 | Throughput, release burst | <= 4.0 cycles between eg_sof | 4.00 | bench throughput | met |
 | Release latency | 14 core cycles; 22 at the pins | 14.96 at the pins; RTL assertion holds in every run | bench latency | met |
 | Cells | about 31,000 planned | 61,947 logic cells, 131,292 after synthesis with buffers, 15,901 flops | signoff size | plan corrected |
 | Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.4% lines, 97.2% branches at both levels, no exclusion | make ci | met |
 | Mutants | 26 of 30 and 14 of 20 | block passes; chip 24 of 30 | signoff mutants | open at the chip |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels | signoff run | open |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels (r13, r16) | signoff run | open |
+
+## make signoff from a clean checkout
+
+Run r13 cloned 424724c and ran `make signoff` with an empty HOME. The build
+stages, synthesis to both levels' GDS and views, took 8,552 s while other
+runs shared the machine, and wrote the same block as r10, byte for byte. The
+block's first sign-off was stopped after 22 minutes when the kernel ran out
+of memory and killed the command's process. The sign-off part of
+`make signoff` then ran again in the same clone in 2,946 s: both levels
+SIGNOFF OPEN, with the checks open that r10 had, and the project's checks
+passing except the clock report, the chip's drop and flat timing. At that
+commit the chip was streamed with an empty block (fixed in be543db). The
+flow of this commit, with its new global-route adjustments, has not been run
+from a clean checkout.
 
 ## What is closed and what is open
 
@@ -65,61 +86,54 @@ Closed:
   Murphi models (`make model`).
 - The full RTL at LINKS = 48, frozen at f967128.
 - The testbench: twelve runs, all passing at both levels, 97% line and
-  branch coverage with no exclusion, in CI. The interface manual's figure for
-  the first byte after INGRESS_RESET was corrected from the fourth to the
-  fifth in_clk edge (review row R17).
-- Constraints by mode at both levels; both levels' crossings listed and
-  passing.
+  branch coverage with no exclusion, in CI. Every asynchronous reset now falls
+  before the first clock edge, which made the chip's gate-level simulation
+  pass (24 of 24).
+- Constraints by mode at both levels, both levels' crossings listed and
+  passing. At the chip, scan_in has a bound in func and no hold check, with a
+  structural proof (`make scan-data-proof`).
 - The block flow from RTL to GDS in make stages with checkpoints: scan,
   floorplan with pins at the chip's pad positions, grid, placement, clock
   tree, hold per corner and mode, global routing with repair and antenna
   diodes, detailed routing with an antenna round, final database, SPEF and
-  GDS, and the block's views. A routed ECO stage is written and was run on
-  the routed blocks of r08 and r10 (runs r11, r12); it is not in the default
-  flow yet.
-- The chip flow on the real block (die 3232.48 um, antenna diodes, seal
-  ring, fill, GDS); the chip's placement, grid, routing, antenna and power
-  checks pass.
-- At the block: IR drop and current density, power, parasitics, equivalence, RTL match,
-  structure, gate-level simulation and mutants pass.
+  GDS, and the block's views. The block routes clean and passes DRC and LVS
+  (r16). A routed ECO stage is written and was run on r10's block (runs r14,
+  r15); it is not in the default flow.
+- The chip flow on the real block (die 3232.48 um, antenna diodes, ring taps,
+  seal ring, fill kept off the block, GDS with the block merged); the chip's
+  placement, grid, routing, antenna, power, drop, slack and gate-level checks
+  pass.
 - The project's own checks, each with a selftest that sees it fail on a bad
   input: scan shift, four-state, clock report, hold share, utilization,
-  IR and current density, TopMetal2 spacing, flat timing.
+  IR and current density, TopMetal2 spacing, flat timing, scan data proof.
 
 Open (each failing sign-off check has a row in tb/pending):
 
-- Block timing: setup at the slow corner and hold at every corner after
+- Block timing: setup at the slow corner, hold at every corner after
   routing, and the slew and capacitance misses on nets detoured round the
-  SRAMs. The routed ECO on r10's block (run r12) left six hold endpoints
-  (-0.25 ns) and 103 router markers but took slow setup to -2.53 ns, so the
-  final stage keeps the routed database; the detours are a floorplan
-  matter.
-- The clock tree: insertion 4.24 ns against 3.5 ns and skew 1.8 ns against
+  SRAMs. The routed ECO met slow hold on r10's block but its setup session's
+  fanout buffers, on nets it read without parasitics, cost 0.8 to 1.0 ns of
+  slow setup (r14, r15); the fix has not been run.
+- The clock tree: insertion 4.16 ns against 3.5 ns and skew 1.7 ns against
   0.6 ns; the plan's designed trunk was not built (three trees compared in
   r06).
-- Routing, DRC and LVS at the block, all at the edge of the data SRAM
-  u_data_3 where a clock net and signal nets cross its supply pins.
-- At the chip: the scan inputs' timing into the block, the spi_miso pad load,
-  density over the SRAMs' empty placeholders, the chip's fill spacing to
-  TopMetal1, gate-level simulation with the block as RTL (the first SPI read
-  after reset from a random start, and reorder assertions), mutants (24 of
-  30), and the level check, which needs the block signed off.
-- The chip's static drop on VDD (1.12% against 1%), and flat timing, which
-  fails on the slack above.
-- `make signoff` from a clean checkout: the one attempt (r09, b2af278)
-  stopped after 4,477 s in the antenna round, which has been fixed since; the
-  r10 run was made in the working build.
+- Five antenna nets at the block.
+- At the chip: the spi_miso pad load, the density of the block's own metal
+  fill and its TopMetal2 fill under the chip's straps, off-grid pins inside
+  the kit's SRAM cells, LVS and the level check (which need the block
+  signed off), mutants (24 of 30), flat timing, and a whole run with
+  `--record`.
+- `make signoff` from a clean checkout of the present flow.
 
 ## RTL freeze
 
 The RTL is frozen at commit f967128 (registered link lookup and reorder
 look-ahead). Nothing in `rtl/` has changed since; the runs of this pass
-(r06 to r11 in runs/runs.rst) were all made on that RTL. The worst setup path
-of the routed block runs from the buffer manager's word index into the egress
-queue (-2.02 ns at slow, r10), on nets detoured round the SRAMs. The chip's
-gate-level simulation, which runs the block as RTL, shows that the first SPI
-read after reset depends on the registers' random start; the cause has not
-been found. Any change after freeze is an ECO with its patch in `eco/`.
+(r06 to r17 in runs/runs.rst) were all made on that RTL. The worst setup path
+of the routed block runs from the reorder engine's stage 4 to its dirty flag
+(-2.20 ns at slow, r16). The chip's gate-level failure of r10 came from the
+bench's power-up and not from the RTL (verification document, Gate-level
+runs). Any change after freeze is an ECO with its patch in `eco/`.
 
 ## Outline for the limits
 
@@ -165,7 +179,7 @@ Debian's `rumur` (`apt-get install rumur`).
 | `make core-eco` | the routed ECO on `route.odb`; `CORE_ROUTED=eco.odb` makes the final stage take it |
 | `make core-views` | the block's LEF abstract, Liberty per corner and netlist for the chip |
 | `make chip-gds` | the chip's pad ring, block placement, grid, top routing, seal ring and fill, on the block's views and GDS |
-| `make signoff` | every level to GDS and views, then `signoff run` at the block and then at the chip, whose run reads the block's report (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) and every project check (scan shift, four-state, clock report, hold share, utilization, IR and current density, TopMetal2 spacing, flat timing, and their selftests); verdicts in `build/signoff_summary.txt` |
+| `make signoff` | every level to GDS and views, then `signoff run` at the block and then at the chip, whose run reads the block's report (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) and every project check (scan shift, four-state, clock report, hold share, utilization, IR and current density, TopMetal2 spacing, flat timing, scan data proof, and their selftests); verdicts in `build/signoff_summary.txt` |
 | `make model` | the two Murphi models (outside CI) |
 | `make pictures` | the layout pictures of the run records |
 
