@@ -53,8 +53,12 @@ signoff: core-gds core-views chip-gds
 signoff-core:
 	signoff run signoff/mlfr_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_core.log
 
+# the chip's DRC decks with the block merged take 11 to 16 GB each, and at four at a time the kernel stopped
+# five of the six extra decks on this 47 GB machine, beside other runs
+SIGNOFF_CHIP_JOBS ?= 2
+
 signoff-chip:
-	signoff run signoff/mlfr_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_chip.log
+	signoff run signoff/mlfr_chip.toml -j $(SIGNOFF_CHIP_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_chip.log
 
 # layout pictures of the run records, drawn from the routed databases
 pictures: build/mlfr_core/final.odb build/mlfr_chip/final.odb

@@ -183,4 +183,4 @@ Debian's `rumur` (`apt-get install rumur`).
 | `make model` | the two Murphi models (outside CI) |
 | `make pictures` | the layout pictures of the run records |
 
-On a clean clone of c8b63ee, `.ci/run` (`make ci`) passed in 552 s. Build output goes to `build/`, which is never committed.
+On a clean clone of 70c54a2, `.ci/run` (`make ci`) passed in 567 s. Build output goes to `build/`, which is never committed.
