@@ -367,8 +367,9 @@ default it takes ``route.odb``. On r10's routed block (runs r14 and r15) the
 stage met hold at slow and left 22 to 25 pins at fast (-0.11 ns), but slow
 setup read -2.80 and -2.98 ns after the route, through fanout buffers that the
 setup session's ``repair_design`` had built on nets it read without
-parasitics. The setup session now bars weak buffers and delay cells there,
-which has not been run.
+parasitics. With weak buffers and delay cells barred there, the stage took
+r16's block from -2.20 to -1.23 ns of slow setup, met slow hold and left 32
+fast hold pins at -0.05 ns (run r18); sign-off has not judged that database.
 
 Final database and GDS
 ----------------------

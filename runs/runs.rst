@@ -48,6 +48,8 @@ r16    f967128        routed     -2.199    -278      -0.683    205      0     1,
                                                                                               routes clean, DRC and LVS pass (record r16)
 r17    f967128        chip       +1.708              +0.753                                   chip with ring taps, fill off the block,
                                                                                               bench and scan_in fixes (record r17)
+r18    f967128        routed     -1.229    -22.2     +0.181              6                    ECO on r16's block with strong buffers
+                      ECO                                                                     only: setup -2.20 to -1.23 ns (record r18)
 ====== ============== ========== ========= ========= ========= ======== ===== ============== ======================================
 
 r01: trial synthesis
@@ -772,3 +774,50 @@ The worst setup path moved to the reorder engine (u_reorder.s4_end to
 s5_dirty), and the hold misses are the buffer manager's scan paths as before,
 from the tree's skew. Scan shift passed on r16's final netlist (chains of
 7,951 and 7,950 flops). The chip was not rebuilt on this block.
+
+r18: routed ECO on r16's block
+------------------------------
+
+The ECO stage of b5d27a8, whose setup session bars ``sg13g2_buf_1``,
+``sg13g2_buf_2`` and the delay cells, ran on r16's ``route.odb`` with the
+committed settings (detailed route on eight threads, the machine otherwise
+idle). It was run from a script in the order of the make rules, not through
+make, and the final stage did not take it.
+
+=================== ======== ====================================================
+Session             Seconds  Result in the session (estimated wires)
+=================== ======== ====================================================
+setup slow func     125      -2.199 to -0.926 ns, 910 to 24 misses; 94 cells added
+hold slow func      57       -0.683 to +0.053 ns, 150 cells
+hold slow shift     52       -0.168 ns at one pin, 1 delay cell
+hold fast func      52       -0.337 to 0.000 ns, 436 delay cells, none left
+hold fast shift     49       -0.262 ns at 16 pins, 18 delay cells
+sizing slow func    70       -1.179 to -0.973 ns
+route               1,888    3 violations after 20 iterations; 35 antenna nets
+                             repaired, then 6 after the second pass; 2,037 nets
+                             routed again, 0 unrouted
+=================== ======== ====================================================
+
+Extracted again after the route, one session per corner and mode:
+
+=================== ============================== ==============================
+Corner and mode     route.odb (r16)                eco.odb (r18)
+=================== ============================== ==============================
+slow func setup     -2.199 ns, 910 misses,         -1.229 ns, 123 misses,
+                    TNS -278 ns                    TNS -22.2 ns
+slow func hold      -0.683 ns, 118 misses          +0.181 ns
+fast func hold      -0.598 ns, 470 misses          -0.051 ns, 32 misses
+slow shift          setup +2.32, hold -0.683 ns    setup +3.22, hold +0.182 ns
+fast shift hold     -0.598 ns                      -0.051 ns, 32 misses
+slew, capacitance   130 and 90 at slow             65 and 29 at slow
+router, antennas    0 violations, 5 nets           6 violations, 1 net (router's
+                                                   check)
+=================== ============================== ==============================
+
+With the fanout trees built from strong buffers, the ECO keeps its gain
+through the route for the first time: slow setup improves by 0.97 ns and its
+misses fall from 910 to 123, slow hold is met and 32 fast hold pins remain
+at -0.051 ns, at the data SRAMs' inputs. The worst setup path is still in
+the reorder engine (row_expected to s5_dirty). Sign-off has not judged this
+database; its routing, DRC and LVS were not checked, and the final stage
+still takes ``route.odb`` by default.

@@ -111,9 +111,10 @@ Open (each failing sign-off check has a row in tb/pending):
 
 - Block timing: setup at the slow corner, hold at every corner after
   routing, and the slew and capacitance misses on nets detoured round the
-  SRAMs. The routed ECO met slow hold on r10's block but its setup session's
-  fanout buffers, on nets it read without parasitics, cost 0.8 to 1.0 ns of
-  slow setup (r14, r15); the fix has not been run.
+  SRAMs. The routed ECO with strong buffers only took r16's block from
+  -2.20 to -1.23 ns of slow setup and met slow hold, leaving 32 fast hold
+  pins at -0.05 ns (run r18, extracted after its route). Sign-off has not
+  judged that database and the final stage does not take it yet.
 - The clock tree: insertion 4.16 ns against 3.5 ns and skew 1.7 ns against
   0.6 ns; the plan's designed trunk was not built (three trees compared in
   r06).
@@ -129,7 +130,7 @@ Open (each failing sign-off check has a row in tb/pending):
 
 The RTL is frozen at commit f967128 (registered link lookup and reorder
 look-ahead). Nothing in `rtl/` has changed since; the runs of this pass
-(r06 to r17 in runs/runs.rst) were all made on that RTL. The worst setup path
+(r06 to r18 in runs/runs.rst) were all made on that RTL. The worst setup path
 of the routed block runs from the reorder engine's stage 4 to its dirty flag
 (-2.20 ns at slow, r16). The chip's gate-level failure of r10 came from the
 bench's power-up and not from the RTL (verification document, Gate-level
