@@ -184,8 +184,7 @@ if {$repair eq "setup"} {
         set list [open $build/$eco_slow_slack w]
         foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                          -slack_max $eco_slow_slack_listed] {
-            puts $list [format "%s %.4f" [get_full_name [get_property $end endpoint]] \
-                [sta::time_sta_ui [get_property $end slack]]]
+            puts $list [format "%s %.4f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
         }
         close $list
     }
