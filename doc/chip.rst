@@ -24,8 +24,7 @@ sg13g2_IOPadIn         input     clk, rst_n, in_clk, in_data, in_valid, in_sof,
                                  test_mode, scan_en, scan_in
 sg13g2_IOPadOut30mA    output    eg_clk, eg_data, eg_valid, eg_sof, eg_eof,
                                  eg_err, for the 10 pF board load at 58.32 MHz
-sg13g2_IOPadTriOut16mA output    spi_miso, enabled by the block's spi_miso_en
-sg13g2_IOPadOut16mA    output    irq_n, scan_out
+sg13g2_IOPadOut16mA    output    spi_miso, irq_n, scan_out
 ====================== ========= ==============================================
 
 Pad instances are named ``u_pad_`` and the port, with a bus bit as a suffix
@@ -40,8 +39,8 @@ through a wire of its own (``pad_in_data``), which synthesis merges with the
 port. The top was compiled with the kit's pad models (libs.ref, and the flow
 platform's copy without supply pins) and a model of mlfr_core with its ports
 under Verilator 5.046 (``--binary --timing``) and Icarus Verilog 13, and a
-directed test of every pad type, the tri-state release included, passed in
-both. The top-level bench runs through the same pads.
+directed test of every pad type then in use, the tri-state release of the
+first spi_miso pad included, passed in both. The top-level bench runs through the same pads.
 
 Die
 ---
@@ -135,7 +134,7 @@ u_pad_scan_en      top    9    sg13g2_IOPadIn         scan_en     47
 u_pad_test_mode    top    8    sg13g2_IOPadIn         test_mode   48
 u_pad_vdd_top      top    7    sg13g2_IOPadVdd        VDD         49
 u_pad_irq_n        top    6    sg13g2_IOPadOut16mA    irq_n       50
-u_pad_spi_miso     top    5    sg13g2_IOPadTriOut16mA spi_miso    51
+u_pad_spi_miso     top    5    sg13g2_IOPadOut16mA    spi_miso    51
 u_pad_iovdd_top    top    4    sg13g2_IOPadIOVdd      IOVDD       52
 u_pad_spi_mosi     top    3    sg13g2_IOPadIn         spi_mosi    53
 u_pad_spi_sclk     top    2    sg13g2_IOPadIn         spi_sclk    54
@@ -164,8 +163,11 @@ edges, at the position below, measured from the block's lower left corner
 along the edge. flow/mlfr_core/pins.tcl holds the positions of the planned
 2070 um block and moves each by half the change of outline (201.24 um), since
 the slots are centred on the side, and puts the pin on the routing track
-nearest its position. Input pad pins sit 25 nm off the pad centre, and the
-tri-state pad's ``c2p`` and ``c2p_en`` 1.525 um either side of it.
+nearest its position. Input pad pins sit 25 nm off the pad centre, and
+spi_miso and spi_miso_en 1.525 um either side of it, where the tri-state
+pad first planned for spi_miso has its ``c2p`` and ``c2p_en``; the chip's
+route joins spi_miso to the push-pull pad's ``c2p`` and leaves spi_miso_en
+open.
 
 =========== ====== ====== =============
 Pin         Edge   Layer  Position (um)
@@ -362,7 +364,7 @@ sg13g2_buf_4 and every output carries 10 pF. The output pads' Liberty limits
 (2.1 to 9.7 pF) lie below that load, so their ``pad`` pins are listed under
 ``[[timing.macro_pin]]`` and held to their delay tables' range.
 
-That range does not cover spi_miso. The kit's tri-state and bidirectional
+That range did not cover spi_miso on its first pad. The kit's tri-state and bidirectional
 pads (4, 16 and 30 mA) tabulate their delay up to 10 pF, and their ``pad``
 pin has a capacitance of its own (0.235 to 0.249 pF for sg13g2_IOPadTriOut16mA
 over the three corners). The pin is ``INOUT`` in the pads' LEF, so the timer
@@ -372,9 +374,14 @@ total in range but fails the sign-off load check (9749.5 fF against at least
 10000 fF), and a ``set_max_capacitance`` on the port changes nothing, since a
 listed pin is held to its tables. The push-pull sg13g2_IOPadOut16mA tabulates
 up to 15 pF and has no pad-pin capacitance. With it in place of the tri-state
-pad the electrical check passed at every corner and mode. The pad cannot
-release the bus though, so the change is a change of the specification (the
-block's ``spi_miso_en``) and is not made yet.
+pad the electrical check passed at every corner and mode in a trial. The pad
+cannot release the line, so the interface manual (Narcissus-MLFR interface,
+section SPI) now states spi_miso as a point-to-point output driven at all
+times, 0 outside read data, and the chip uses sg13g2_IOPadOut16mA for it. The
+block keeps ``spi_miso_en``, which the chip leaves open. The block's output
+budget for spi_miso still counts the tri-state pad's slow-corner delay
+(4.44 ns against 4.31 ns for the push-pull pad at 10 pF), 0.13 ns tighter
+than needed.
 
 ====== ======== ====== ====== ==============================================
 Mode   Against  Max ns Min ns Ports

@@ -92,11 +92,11 @@ SPI port and interrupt
 
 The SPI port is a mode 0 slave at up to 25 MHz, most significant bit first.
 The transaction format is given in the interface manual (Narcissus-MLFR
-interface, section SPI). spi_miso is driven by a 16 mA tri-state pad
-(sg13g2_IOPadTriOut16mA) from the first rising spi_sclk edge of a transaction
-until spi_cs_n rises, and is released while spi_cs_n is high, so several
-devices can share the line. spi_cs_n must stay high for at least one
-spi_sclk period between transactions.
+interface, section SPI). spi_miso is driven by a 16 mA push-pull pad
+(sg13g2_IOPadOut16mA) at all times, and is 0 outside read data, so the chip
+is the only device on its MISO line: a board that shares MISO between
+devices needs a tri-state buffer or a multiplexer of its own. spi_cs_n must
+stay high for at least one spi_sclk period between transactions.
 
 irq_n is an active-low level from a 16 mA push-pull pad
 (sg13g2_IOPadOut16mA). It is low while any bit of INT_STATUS is set together
@@ -114,9 +114,8 @@ pads.
 
 The output pads' Liberty limits are 2.1 to 9.7 pF over the corners, below
 the 10 pF load, so sign-off holds them to the range of their delay tables
-instead. spi_miso adds its tri-state pad's own pin capacitance to the board's
-10 pF and sees 10.25 pF, beyond the tables' 10 pF (Narcissus-MLFR
-limitations, row ``mlfr_chip:electrical``). No smaller board load was timed.
+instead, which reach 15 pF for the 16 mA pad and 30 pF for the 30 mA pad.
+No smaller board load was timed.
 
 Corners
 -------

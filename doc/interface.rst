@@ -31,7 +31,7 @@ eg_err          out    1     frame is errored, valid with eg_eof
 spi_sclk        in     1     SPI clock, at most 25 MHz
 spi_cs_n        in     1     SPI chip select, active low
 spi_mosi        in     1     SPI data from the host
-spi_miso        out    1     SPI data to the host, high impedance while spi_cs_n is high
+spi_miso        out    1     SPI data to the host, driven at all times, 0 outside read data
 irq_n           out    1     interrupt, active low, level
 test_mode       in     1     0 in operation
 scan_en         in     1     0 in operation
@@ -272,8 +272,10 @@ read is a snapshot of one moment. Counting rising edges of a transaction from
 the host samples data bit 15 of the first word on edge 24 and the following
 bits on the following edges. The chip drives each bit from the rising edge
 before the one on which it is sampled, so spi_miso changes on rising edges.
-spi_miso is driven from the first rising edge of a transaction until
-spi_cs_n rises, and is 0 outside read data.
+spi_miso is a point-to-point output: it is driven while the chip is
+powered, also while spi_cs_n is high, and is 0 outside read data. The chip
+is therefore the only device on its spi_miso line; a host with several
+devices on one MISO line needs a buffer or multiplexer on the board.
 
 Registers
 ---------

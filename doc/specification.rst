@@ -30,7 +30,9 @@ mlfr_core ports
 ---------------
 
 The block has the chip's signal ports and one more output, ``spi_miso_en``,
-which drives the enable of the tri-state ``spi_miso`` pad. The scan ports are
+high from the first spi_sclk edge of a transaction until spi_cs_n rises. The
+chip drives spi_miso with a push-pull pad and leaves ``spi_miso_en``
+unconnected; the block keeps the port for a package that shares MISO. The scan ports are
 declared in the RTL, so that the block's LEF, Liberty and RTL agree. Before
 scan insertion ``scan_out`` is driven low.
 

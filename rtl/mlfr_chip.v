@@ -275,10 +275,13 @@ module mlfr_chip (
     .p2c(core_spi_mosi)
   );
 
-  sg13g2_IOPadTriOut16mA u_pad_spi_miso (
+  // spi_miso is a point-to-point output, driven while the chip is powered: the
+  // push-pull pad is characterised for the 10 pF board load, which the kit's
+  // tri-state pads' tables (to 10 pF, plus their own pad-pin capacitance) do
+  // not reach. The block's spi_miso_en stays on its port and is not used here.
+  sg13g2_IOPadOut16mA u_pad_spi_miso (
     .pad(spi_miso),
-    .c2p(core_spi_miso),
-    .c2p_en(core_spi_miso_en)
+    .c2p(core_spi_miso)
   );
 
   sg13g2_IOPadOut16mA u_pad_irq_n (

@@ -27,7 +27,8 @@ module mlfr_tb;
   logic [1:0] scan_in;
   wire [1:0] scan_out;
 
-  // high impedance on spi_miso reads as 1
+  // spi_miso is driven at all times and is 0 outside read data; a released
+  // (high-impedance) spi_miso reads as 1 and so fails the checks below
   pullup (spi_miso);
 
   logic miso_level;
@@ -475,7 +476,7 @@ module mlfr_tb;
       count = request_edges < 0 ? request_mosi.size() : request_edges;
       rise = request_rise < 0 ? 2 * sclk_half_ns : request_rise;
       wait_until(spi_rise_time + spi_gap_ns);
-      if (miso_level !== 1'b1 && monitor_on && spi_check_miso) fail("spi_miso driven while spi_cs_n is high");
+      if (miso_level !== 1'b0 && monitor_on && spi_check_miso) fail("spi_miso not driven to 0 while spi_cs_n is high");
       response_miso.delete();
       spi_edge_times.delete();
       spi_mosi = request_mosi.size() != 0 ? request_mosi[0] : 0;
@@ -509,7 +510,7 @@ module mlfr_tb;
       end
       spi_rise_time = $realtime;
       #1;
-      if (miso_level !== 1'b1 && spi_check_miso && monitor_on) fail("spi_miso still driven after spi_cs_n rose");
+      if (miso_level !== 1'b0 && spi_check_miso && monitor_on) fail("spi_miso not driven to 0 after spi_cs_n rose");
       spi_request = 0;
       ->spi_done;
     end

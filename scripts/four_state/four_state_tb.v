@@ -157,9 +157,9 @@ module four_state_tb;
                 scan_unknown = scan_unknown + 1;
             known("u_core.spi_miso_en", dut.core_spi_miso_en, 1);
             known("u_core.spi_miso", dut.core_spi_miso, 1);
-            if (spi_miso !== 1'bz) begin
-                $display("four-state: FAIL spi_miso is %b at %0.3f ns with spi_cs_n high, high impedance expected", spi_miso, $realtime);
-                $fatal(1, "four-state: FAIL spi_miso driven while spi_cs_n is high");
+            if (spi_miso !== 1'b0) begin
+                $display("four-state: FAIL spi_miso is %b at %0.3f ns with spi_cs_n high, 0 expected", spi_miso, $realtime);
+                $fatal(1, "four-state: FAIL spi_miso not driven to 0 while spi_cs_n is high");
             end
             checks = checks + 1;
         end
