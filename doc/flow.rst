@@ -274,8 +274,17 @@ spacing on Metal4 and Metal5 (``clock_trunk``); the tap and leaf nets keep the
 default rule. A net below a clock gate whose name holds an escaped bracket is
 renamed, since the tree builder splits its net list on blanks.
 
-Each tap's sinks are then balanced by delay, not by depth. The target is the
-latest register tap's mean arrival as the tree builder left it. Every other
+After the tree builder, a clock net with more than eight loads is split by
+position under ``sg13g2_buf_8`` buffers (``clock_split_*``), and so is a net
+of the tree builder or of a gate whose loads span more than 900 um
+(half-perimeter, ``clock_split_span``): in r21 two leaf nets of the divided
+egress clock spanned 1,110 um with four loads each and left nine clock pins at
+267 ps of slew. The trunk, ribs and taps are long by design and are not split
+for span.
+
+Each tap's sinks are then balanced by delay, not by depth
+(``clock_balance.tcl``). The target is the latest register tap's mean
+arrival as the tree builder left it, less the trims it already has. Every other
 register tap, the egress gate's tap and each SRAM's tap (its target 0.15 ns
 earlier, which favours the SRAMs' read paths and the hold of their inputs)
 get trim buffers in front of them, in three passes that measure the delay of
@@ -283,6 +292,15 @@ one trim stage and add or remove stages. A test clock mux's target is the
 arrival at its clk input that puts its registers on the core's target in
 shift, taken from the delay of the mux and of the tree below it in func
 (``reports/cts_tap_balance.txt``).
+
+In runs r20 and r21 the taps were balanced on placement parasitics only, and
+after detailed routing single taps' leaf nets came out up to 0.5 ns late
+(slow skew 0.680 and 0.816 ns). From run r22 the global-route stage runs the
+same balancing again on global-route parasitics, before its repairs, and
+legalises and reroutes the trims it adds or removes incrementally
+(``reports/grt_tap_balance.txt``, ``reports/grt_skew.txt``). The balancing
+code reads the taps, their kinds and their trim chains from the database, so
+both stages run the same procedure.
 
 The budget below is from the trial of the tree on the frozen outline (run
 r19, ``cts_tree.odb`` of the placement of run r20, placement parasitics with
@@ -355,8 +373,14 @@ macros' outlines is written to ``reports/grt_overflow.txt``, and more than
 Nets that cross the data column, or leave its channels, are detoured round
 the SRAMs, and the placement estimate had left single small gates driving
 them (up to 0.2 pF and 5 ns of slew, -3.09 ns of setup in r08). The stage
-therefore repairs slew and capacitance with a margin of 20%, then setup with
-a margin of 0.1 ns, on global-route parasitics. The resizer reroutes each net
+therefore repairs slew and capacitance, then setup, on global-route
+parasitics. The margins are 40% and 0.7 ns from run r22 (20% and 0.1 ns
+before): in r21 slow setup went from -0.86 ns after this stage's repair to
+-1.56 ns on the extracted routed block, because the detailed router detoured
+single nets to up to 2.6 times their global-route capacitance (0.085 to
+0.220 pF on the worst path); on a sample of 350 nets the routed wire
+capacitance was 0.93 times the global-route estimate overall, 0.65 times for
+nets under 5 fF and 1.15 times for nets over 0.1 pF. The resizer reroutes each net
 that it changes; the cells are then legalised and their nets rerouted
 incrementally. Antenna diodes follow, in up to three rounds with a ratio
 margin of 10%. Last, the rows are filled with decap and filler cells before
@@ -364,7 +388,8 @@ detailed routing, because the block covers most of the die and plain filler
 would leave the chip's Activ and GatPoly below the kit's density minimums.
 
 Detailed routing (``drt.tcl``) runs on fourteen threads for at most 20
-iterations, followed by one round of antenna repair, and writes
+iterations, followed by up to two rounds of antenna repair (one until r21,
+which left five nets over the ratio), and writes
 ``route.odb`` with the count of violations and unrouted nets in
 ``reports/drt_result.txt``. Violations that are left are judged by
 sign-off's checks.
@@ -410,9 +435,11 @@ pin that ``repair_timing`` gave up on (RSZ-0064).
 Cells that a session does not change are locked while the new ones are
 legalised, every net whose pins, cells or places changed loses its wires and
 is routed globally, and the list of such nets is passed on. ``eco.tcl`` then
-fills the rows, routes the block with the detailed router (a pin without an
-access point, DRT-1231, costs its net's wires and a new attempt, three at
-most), runs the antenna round and writes ``eco.odb`` with
+fills the rows, routes the block with the detailed router and runs the antenna
+rounds. A pin without an access point (DRT-1231) costs its net's wires and a
+new attempt, five at most; a pin of an SRAM costs the wires of every net on
+that SRAM's pins, because in r21 the router stopped three times in a row on
+address pins of u_data_7, one pin at a time. The stage writes ``eco.odb`` with
 ``reports/eco_result.txt``. A report session of each corner and mode follows.
 The final stage takes the ECO's database by default; ``CORE_ROUTED=route.odb``
 makes it take the detailed router's. On r10's routed block (runs r14 and r15) the

@@ -309,7 +309,17 @@ while {[llength $pending]} {
         }
     }
 }
-proc split_fanout {net} {
+# a leaf net of the tree builder or a gate whose loads lie far apart is split by position as well: in run r21 two
+# nets of the divided egress clock spanned 1,110 um with four loads and left 9 clock pins at 267 ps of slew. The
+# trunk, ribs and taps (clock_*) are long by design and keep their nets.
+proc load_span {loads} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+    return [list $width $height]
+}
+proc split_fanout {net span_rule} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -317,14 +327,23 @@ proc split_fanout {net} {
             lappend loads [list $iterm $x $y]
         }
     }
-    if {[llength $loads] <= $::cts_cluster_size} {
+    if {![llength $loads]} {
         return
     }
-    set groups [expr {int(ceil([llength $loads] / double($::cts_cluster_size)))}]
+    lassign [load_span $loads] width height
+    set long [expr {$span_rule && [llength $loads] > 1 && $width + $height > $::clock_split_span}]
+    if {[llength $loads] <= $::cts_cluster_size && !$long} {
+        return
+    }
+    set groups [expr {max(int(ceil([llength $loads] / double($::cts_cluster_size))), $long ? 2 : 1)}]
     set per_group [expr {int(ceil([llength $loads] / double($groups)))}]
-    set loads [lsort -integer -index 1 $loads]
+    # groups are cut along the longer side first
+    set first_index [expr {$width >= $height ? 1 : 2}]
+    set second_index [expr {3 - $first_index}]
+    set loads [lsort -integer -index $first_index $loads]
+    set outputs {}
     for {set first 0} {$first < [llength $loads]} {incr first $per_group} {
-        set group [lsort -integer -index 2 [lrange $loads $first [expr {$first + $per_group - 1}]]]
+        set group [lsort -integer -index $second_index [lrange $loads $first [expr {$first + $per_group - 1}]]]
         set sum_x 0
         set sum_y 0
         foreach load $group {
@@ -344,190 +363,35 @@ proc split_fanout {net} {
         }
         [$inst findITerm A] connect $net
         [$inst findITerm X] connect $out
+        lappend outputs $out
     }
-    split_fanout $net
+    # the driver's net is split again for fanout alone, each group's net for fanout and span
+    split_fanout $net 0
+    foreach out $outputs {
+        split_fanout $out 1
+    }
 }
 foreach net $split_nets {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {sg13g2_(buf|slgcp|mux2)} [[[$driver getInst] getMaster] getName]]} {
-        split_fanout $net
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set driver_name [[$driver getInst] getName]
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[regexp {sg13g2_(buf|slgcp|mux2)} $driver_master]} {
+        split_fanout $net [expr {![string match clock_* $driver_name]}]
     }
 }
 detailed_placement
-puts "clock tree: $split_count buffers split clock nets over the fanout limit"
+puts "clock tree: $split_count buffers split clock nets over the fanout limit or the span"
 
-# balance the tap sites: every free and gate tap whose registers and SRAMs arrive early gets trim buffers in
-# front of it, at the slow corner with placement parasitics, so that the sites meet the latest one
-proc tap_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set cell [get_cells -of_objects $pin]
-            if {[regexp {sg13g2_(buf|inv|slgcp|mux2)} [get_property $cell ref_name]]} {
-                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                    lappend nets [get_nets -of_objects $output]
-                }
-            } else {
-                lappend sinks $pin
-            }
-        }
-    }
-    return $sinks
-}
-proc mean_sink_arrival {pins} {
-    set total 0.0
-    set count 0
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival]} {
-            set total [expr {$total + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$count ? $total / $count : 0.0}]
-}
-
+# balance the tap sites on placement parasitics; the global-route stage balances them again on its own
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set tap_names {}
-foreach name $tree_buffers {
-    if {[string match clock_tap_* $name]} {
-        lappend tap_names $name
-    }
-}
-set tap_sink_pins {}
-foreach name $tap_names {
-    set pins [tap_sinks [get_nets ${name}_net]]
-    if {[llength $pins]} {
-        dict set tap_sink_pins $name $pins
-    }
-}
-
-# trim buffers go in front of a tap, the newest next to it
-proc add_trim {tap_name} {
-    set tap [$::block findInst $tap_name]
-    lassign [$tap getLocation] x y
-    set name "clock_trim_$::trim_count"
-    set trim [odb::dbInst_create $::block [$::db findMaster $::clock_trim_buffer] $name]
-    $trim setLocation [expr {$x + 4 * $::dbu}] $y
-    $trim setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block "${name}_net"]
-    $net setSigType CLOCK
-    set input [$tap findITerm A]
-    set feed [$input getNet]
-    $input disconnect
-    [$trim findITerm A] connect $feed
-    [$trim findITerm X] connect $net
-    $input connect $net
-    dict lappend ::trims $tap_name $name
-    incr ::trim_count
-}
-proc remove_trim {tap_name} {
-    set names [dict get $::trims $tap_name]
-    set name [lindex $names end]
-    dict set ::trims $tap_name [lrange $names 0 end-1]
-    if {$name eq ""} {
-        return
-    }
-    set trim [$::block findInst $name]
-    set feed [[$trim findITerm A] getNet]
-    set net [[$trim findITerm X] getNet]
-    set input [[$::block findInst $tap_name] findITerm A]
-    $input disconnect
-    odb::dbInst_destroy $trim
-    odb::dbNet_destroy $net
-    $input connect $feed
-}
-proc tap_arrivals {} {
-    set arrivals {}
-    dict for {name pins} $::tap_sink_pins {
-        dict set arrivals $name [mean_sink_arrival $pins]
-    }
-    return $arrivals
-}
-
-# the targets: the latest register tap as it came from the tree builder, SRAMs pulled earlier by a set amount,
-# and for a test clock mux the arrival at its clk input that puts its registers on the target in shift
-set trim_count 0
-set trims {}
-foreach name $tap_names {
-    dict set trims $name {}
-}
-set arrivals [tap_arrivals]
-set target 0.0
-dict for {name arrival} $arrivals {
-    if {![dict exists $special_taps $name]} {
-        set target [expr {max($target, $arrival)}]
-    }
-}
-set stream [open $reports/cts_tap_balance.txt w]
-puts $stream [format "target %.3f ns, SRAMs %.3f ns" $target [expr {$target - $clock_sram_pull}]]
-proc tap_target {name} {
-    set kind [expr {[dict exists $::special_taps $name] ? [dict get $::special_taps $name] : "register"}]
-    switch $kind {
-        sram {
-            return [expr {$::target - $::clock_sram_pull}]
-        }
-        mux {
-            set input [get_pins -of_objects [get_nets ${name}_net] -filter "direction == input"]
-            set mux [get_cells -of_objects $input]
-            set output [get_pins -of_objects $mux -filter "direction == output"]
-            set functional [get_pins -of_objects $mux -filter "lib_pin_name == A0"]
-            set mux_delay [expr {[get_property $output arrival_max_rise] - [get_property $functional arrival_max_rise]}]
-            set below [expr {[mean_sink_arrival [dict get $::tap_sink_pins $name]] - [get_property $output arrival_max_rise]}]
-            return [expr {$::target - $below - $mux_delay}]
-        }
-        default {
-            return $::target
-        }
-    }
-}
-proc tap_arrival {name arrivals} {
-    if {[dict exists $::special_taps $name] && [dict get $::special_taps $name] eq "mux"} {
-        return [get_property [get_pins -of_objects [get_nets ${name}_net] -filter "direction == input"] arrival_max_rise]
-    }
-    return [dict get $arrivals $name]
-}
-
-set stage_delay $clock_trim_delay
-foreach pass {1 2 3} {
-    set before {}
-    dict for {name arrival} $arrivals {
-        set goal [tap_target $name]
-        set now [tap_arrival $name $arrivals]
-        dict set before $name $now
-        set change [expr {int(round(($goal - $now) / $stage_delay))}]
-        puts $stream [format "pass %d %-22s %4d sinks %.3f ns, goal %.3f, %d trims %+d" $pass $name \
-            [llength [dict get $tap_sink_pins $name]] $now $goal [llength [dict get $trims $name]] $change]
-        for {set step 0} {$step < $change} {incr step} {
-            add_trim $name
-        }
-        for {set step 0} {$step < -$change && [llength [dict get $trims $name]]} {incr step} {
-            remove_trim $name
-        }
-        dict set changes $name $change
-    }
+set balance_report $reports/cts_tap_balance.txt
+proc balance_edit_begin {} {}
+proc balance_edit_end {} {
     detailed_placement
     estimate_parasitics -placement
-    set arrivals [tap_arrivals]
-    set moved 0.0
-    set stages 0
-    dict for {name change} $changes {
-        if {$change > 0} {
-            set moved [expr {$moved + [tap_arrival $name $arrivals] - [dict get $before $name]}]
-            incr stages $change
-        }
-    }
-    if {$stages > 0 && $moved > 0.0} {
-        set stage_delay [expr {$moved / $stages}]
-    }
-    puts $stream [format "pass %d: %d trim buffers, %.3f ns a trim stage" $pass $trim_count $stage_delay]
 }
-dict for {name arrival} $arrivals {
-    puts $stream [format "final %-22s %.3f ns, goal %.3f, %d trims" $name [tap_arrival $name $arrivals] \
-        [tap_target $name] [llength [dict get $trims $name]]]
-}
-close $stream
+source flow/mlfr_core/clock_balance.tcl

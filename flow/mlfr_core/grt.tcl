@@ -59,6 +59,24 @@ if {$outside > $grt_overflow_outside || $inside > $grt_overflow_inside} {
     flow_fail "global route: overflow $inside inside the macros and $outside outside, see $reports/grt_congestion.rpt"
 }
 
+# the taps are balanced again on global-route parasitics, which the routed tree follows more closely than the
+# placement estimate: in r21 taps balanced at the clock tree stage came out up to 0.5 ns late once routed
+estimate_parasitics -global_routing
+set balance_report $reports/grt_tap_balance.txt
+proc balance_edit_begin {} {
+    global_route -start_incremental -allow_congestion
+}
+proc balance_edit_end {} {
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
+source flow/mlfr_core/clock_balance.tcl
+report_clock_skew -digits 3 > $reports/grt_skew.txt
+# the trims' edits leave nets marked for new parasitics, which only a placement estimate clears, and the resizer
+# then stops with EST-0104 (inconsistent parasitics state); the global-route estimate follows it again
+estimate_parasitics -placement
+
 # repair on global-route parasitics. Nets that cross the data column or leave the channels are detoured
 # round the SRAMs, and the placement estimate left single gates driving them (up to 0.2 pF and 5 ns of slew).
 # The resizer reroutes each net it changes, and one incremental pass follows the legalised cells.

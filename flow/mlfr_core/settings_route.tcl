@@ -18,6 +18,8 @@ set clock_trunk_height 40.0
 set clock_trunk_step 800.0
 set clock_trim_buffer sg13g2_buf_2
 set clock_split_buffer sg13g2_buf_8
+# a leaf net whose loads span more than this (half-perimeter, um) is split by position
+set clock_split_span 900.0
 set clock_trim_delay 0.11
 set clock_sram_pull 0.15
 set cts_hold_margin 0.03
@@ -36,9 +38,13 @@ set route_threads 14
 # 300 nets each. With 0.35 and 0.15 on those layers the global router found the mouths full and sent the rest
 # across the SRAMs, so Metal3 and Metal5 keep fewer tracks back; Metal2 carries the pins.
 set grt_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.05}
-set grt_slew_margin 20
-set grt_cap_margin 20
-set grt_setup_margin 0.1
+# routed nets read heavier than their global routes where the detailed router detours them: in r21 slow setup went
+# from -0.86 ns after this stage's repair to -1.56 ns on the extracted routed block, with single nets at up to 2.6
+# times their global-route capacitance (0.085 to 0.220 pF on the worst path), and 59 slew and 67 capacitance
+# misses. The repair here keeps that much in hand.
+set grt_slew_margin 40
+set grt_cap_margin 40
+set grt_setup_margin 0.7
 set grt_antenna_iterations 3
 set grt_antenna_margin 10
 # decap cells fill the rows where they fit, because the block covers most of the die and plain filler leaves
@@ -46,5 +52,6 @@ set grt_antenna_margin 10
 set route_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # the router's first iteration alone takes about twelve minutes on this block, and five left 135 violations
 set route_end_iteration 20
-set route_antenna_rounds 1
+# r21 left five nets over the ratio after one round of diodes; a second round takes the rerouted nets
+set route_antenna_rounds 2
 
