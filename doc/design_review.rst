@@ -58,13 +58,23 @@ R12  medium   Releases needed a queue that overflowed.     One chain per bundle 
 R13  medium   Halos of 40 um left no rows in the channels  Halos of about 10 um on pin faces, 80 um     placement picture and      channels placed; global route
               and made the column too tall.                channels, column of 1910.7 um.               global route overflow      overflowed over the macros and at
                                                                                                                                    the channel mouths (runs r07 to
-                                                                                                                                   r10)
+                                                                                                                                   r10); with the designed tree's
+                                                                                                                                   ribs in the channels on the
+                                                                                                                                   frozen outline, 12 tracks inside
+                                                                                                                                   the macros and 103 outside, and
+                                                                                                                                   0 router violations (r21)
 R14  medium   eg_clk from the falling edge of clk carried  eg_clk is forwarded from a register on       sign-off timing of the     func passed at every corner (r10);
-              the pad's rise and fall difference.          clk_core in phase with the data launch.      egress outputs             shift misses eg_clk hold by up to
-                                                                                                                                   0.21 ns (r10)
+              the pad's rise and fall difference.          clk_core in phase with the data launch.      egress outputs             shift missed eg_clk hold by up to
+                                                                                                                                   0.21 ns (r10); met in func and
+                                                                                                                                   shift at every corner (r21)
 R15  low      SRAM clock pins carry no Liberty latency and SRAM clock pins are balanced as sinks and    clock report per sink      SRAM pins within the flops' spread;
               the SRAM hold times call for many delay      may be pulled early within the skew budget.  group, hold-cell area      not pulled early; hold cells
-              cells.                                                                                                               0.80% of cell area (r10)     
+              cells.                                                                                                               0.80% of cell area (r10); each
+                                                                                                                                   SRAM on a tap of its own, 0.15 ns
+                                                                                                                                   early at the tree stage, SRAMs
+                                                                                                                                   2.33 to 2.51 ns against flops
+                                                                                                                                   2.33 to 3.14 ns at slow; hold
+                                                                                                                                   cells 0.47% (r21)            
 R16  low      Counters in the bundle-state SRAM used all   Counters are flops and validity lives in     bench workload (with the   passed
               its spare slots.                             the stored mask.                             scan running)
 R17  medium   Found by the bench, not by a review: the     The interface manual gives the fifth edge,   bench reset_steps (clear   failed at f2f7125 against the
