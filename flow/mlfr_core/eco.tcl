@@ -17,6 +17,26 @@ set list [open $build/eco_hold.nets]
 set changed [lsearch -all -inline -not [split [read $list] "\n"] ""]
 close $list
 
+# nets that the detailed router left with violations lose their wires and are routed again from their guides
+# (r22: one write-data net of u_data_2 shorted to the SRAM's Metal4 supply pins through two antenna rounds)
+set violating {}
+if {[file exists $reports/drt_drc.rpt]} {
+    set stream [open $reports/drt_drc.rpt]
+    foreach {match net_name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+        if {$net_name ni {VDD VSS} && $net_name ni $violating} {
+            lappend violating $net_name
+        }
+    }
+    close $stream
+}
+foreach net_name $violating {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: $net_name had router violations and is routed again"
+    }
+}
+
 # filler before routing, so that the router sees the rows closed, as at global route
 filler_placement $route_fill_cells
 global_connect
