@@ -441,8 +441,19 @@ new attempt, five at most; a pin of an SRAM costs the wires of every net on
 that SRAM's pins, because in r21 the router stopped three times in a row on
 address pins of u_data_7, one pin at a time. The stage writes ``eco.odb`` with
 ``reports/eco_result.txt``. A report session of each corner and mode follows.
+Nets that the detailed router left with violations lose their wires before the
+ECO's route and are routed again. Where the ECO's own route still leaves
+violations on a net that reaches an SRAM pin, ``eco_pins.tcl`` (target
+``eco_pins.odb``) puts a ``sg13g2_buf_4`` in front of each such pin, 3 um
+outside the SRAM's nearest edge before legalisation, so that the pin's net is
+a short stub and the long net ends beside the SRAM, and routes those nets
+alone. In r22 one write-data net of u_data_2 ran from a repair buffer right
+of the SRAM over it on Metal5 and down to its pin on the top edge through a
+Metal4 jog onto the SRAM's Metal4 supply pins (three shorts), through the
+detailed route, both antenna rounds and the ECO's route.
 The final stage takes the ECO's database by default; ``CORE_ROUTED=route.odb``
-makes it take the detailed router's. On r10's routed block (runs r14 and r15) the
+makes it take the detailed router's and ``CORE_ROUTED=eco_pins.odb`` the SRAM
+pin stage's. On r10's routed block (runs r14 and r15) the
 stage met hold at slow and left 22 to 25 pins at fast (-0.11 ns), but slow
 setup read -2.80 and -2.98 ns after the route, through fanout buffers that the
 setup session's ``repair_design`` had built on nets it read without

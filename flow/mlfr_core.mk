@@ -93,8 +93,13 @@ $(eval $(call core_eco,hold,fast,func,eco_hold_slow_shift.odb,eco_hold_fast_func
 $(eval $(call core_eco,hold,fast,shift,eco_hold_fast_func.odb,eco_hold_fast_shift.odb))
 $(eval $(call core_eco,sizing,slow,func,eco_hold_fast_shift.odb,eco_hold.odb))
 
-$(CORE_BUILD)/eco.odb: $(CORE_BUILD)/eco_hold.odb $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/settings_route.tcl $(CORE_FLOW)/settings_eco.tcl
+$(CORE_BUILD)/eco.odb: $(CORE_BUILD)/eco_hold.odb $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/route_changed.tcl $(CORE_FLOW)/settings_route.tcl $(CORE_FLOW)/settings_eco.tcl
 	$(call core_run,eco,openroad -no_init -exit $(CORE_FLOW)/eco.tcl)
+
+# a buffer in front of each SRAM pin of a net that the routed ECO left with violations, and a route of those
+# nets alone; the final stage takes it with CORE_ROUTED=eco_pins.odb
+$(CORE_BUILD)/eco_pins.odb: $(CORE_BUILD)/eco.odb $(CORE_FLOW)/eco_pins.tcl $(CORE_FLOW)/route_changed.tcl $(CORE_FLOW)/settings_route.tcl $(CORE_FLOW)/settings_eco.tcl
+	$(call core_run,eco_pins,openroad -no_init -exit $(CORE_FLOW)/eco_pins.tcl)
 
 # reports of the ECO's database, each a target of its own, so that a failed report leaves eco.odb in place
 define core_eco_report

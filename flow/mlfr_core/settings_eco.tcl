@@ -19,3 +19,6 @@ set eco_hold_slow_reserve 0.05
 set eco_hold_cell_slow_delay 0.85
 # the ECO's detailed route runs beside other work, at a count of its own
 set eco_route_threads 8
+# the buffer in front of an SRAM pin whose net the routed ECO left with violations, and its distance from the edge
+set eco_pin_buffer sg13g2_buf_4
+set eco_pin_offset 3.0

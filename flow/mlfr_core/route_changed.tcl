@@ -1,0 +1,41 @@
+# the router can stop with DRT-1231 on a pin without an access point, on a net that no session touched.
+# Those nets lose their wires as well and the router runs again. In r21 it stopped three times in a row on the
+# address pins of one data SRAM, one pin each time, so a pin of an SRAM takes the wires of all the nets on that
+# SRAM's signal pins with it, and the router gets five attempts.
+proc route_changed {arguments log} {
+    global block
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -file $log [list detailed_route {*}$arguments]} message]} {
+            return
+        }
+        set stream [open $log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+        close $stream
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 5} {
+            flow_fail "eco: detailed route stopped ($message) at attempt $attempt, see $log"
+        }
+        foreach {match pin} $pins {
+            set term [$block findITerm [string map {\\ {}} $pin]]
+            set net [expr {$term eq "NULL" ? [$block findNet [string map {PIN/ {}} $pin]] : [$term getNet]}]
+            if {$net eq "NULL"} {
+                flow_fail "eco: no net found for $pin without access, see $log"
+            }
+            set nets [list $net]
+            if {$term ne "NULL" && [[[$term getInst] getMaster] isBlock]} {
+                foreach other [[$term getInst] getITerms] {
+                    set other_net [$other getNet]
+                    if {$other_net ne "NULL" && ![$other_net isSpecial] && $other_net ni $nets} {
+                        lappend nets $other_net
+                    }
+                }
+            }
+            puts "eco: $pin has no access point, [llength $nets] nets are routed again, [$net getName] first"
+            foreach net $nets {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+    }
+}
