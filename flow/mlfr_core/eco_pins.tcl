@@ -105,7 +105,7 @@ global_connect
 source flow/mlfr_core/route_changed.tcl
 set route_arguments [list -output_drc $reports/eco_pins_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 route_changed $route_arguments $reports/eco_pins_route.log
-for {set round 0} {$round < $route_antenna_rounds} {incr round} {
+for {set round 0} {$round < $eco_pin_antenna_rounds} {incr round} {
     if {![check_antennas -report_file $reports/eco_pins_antennas_$round.txt]} break
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1

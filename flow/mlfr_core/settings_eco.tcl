@@ -22,3 +22,5 @@ set eco_route_threads 8
 # the buffer in front of an SRAM pin whose net the routed ECO left with violations, and its distance from the edge
 set eco_pin_buffer sg13g2_buf_4
 set eco_pin_offset 3.0
+# its nets are few, and the routed ECO before it has had its own antenna rounds
+set eco_pin_antenna_rounds 1
