@@ -13,7 +13,10 @@ set_thread_count $eco_route_threads
 # that the pin's net is a short stub and the long net ends beside the SRAM; both nets are routed afresh.
 read_views $core_macros slow
 read_checkpoint $build/eco.odb $design
-set_routing_layers -signal $place_routing_layers
+# the clock layers too: with the signal layers alone, the incremental global route of r22's first attempt gave
+# the trunk nets (clock_spine_net, clock_rib_*) guides that their wires did not follow, and the detailed router
+# stopped on their connectivity (DRT-0206)
+set_routing_layers -signal $place_routing_layers -clock $cts_routing_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
