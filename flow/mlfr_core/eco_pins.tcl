@@ -11,11 +11,12 @@ set_thread_count $eco_route_threads
 # shorts), in every iteration of the routed ECO and of its antenna rounds. Here each SRAM pin of a net that the
 # ECO's router left with violations gets a buffer of its own, placed outside the SRAM in front of the pin, so
 # that the pin's net is a short stub and the long net ends beside the SRAM; both nets are routed afresh.
+# Not yet seen to work: on r22's eco.odb both attempts stopped at the end of the detailed route (DRT-0206,
+# checkConnectivity) on trunk nets (clock_spine_net, clock_rib_1_w_net, clock_rib_3_e_net) that eco.odb had
+# already left open; a trial on route.odb, whose nets are whole, reached 0 violations before it was stopped.
 read_views $core_macros slow
 read_checkpoint $build/eco.odb $design
-# the clock layers too: with the signal layers alone, the incremental global route of r22's first attempt gave
-# the trunk nets (clock_spine_net, clock_rib_*) guides that their wires did not follow, and the detailed router
-# stopped on their connectivity (DRT-0206)
+# the clock layers as in the ECO's sessions, for the incremental global route
 set_routing_layers -signal $place_routing_layers -clock $cts_routing_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
