@@ -62,7 +62,10 @@ R13  medium   Halos of 40 um left no rows in the channels  Halos of about 10 um 
                                                                                                                                    ribs in the channels on the
                                                                                                                                    frozen outline, 12 tracks inside
                                                                                                                                    the macros and 103 outside, and
-                                                                                                                                   0 router violations (r21)
+                                                                                                                                   0 router violations (r21); 31
+                                                                                                                                   and 90 with 9 shorts on one
+                                                                                                                                   write-data net over u_data_2
+                                                                                                                                   (r22)
 R14  medium   eg_clk from the falling edge of clk carried  eg_clk is forwarded from a register on       sign-off timing of the     func passed at every corner (r10);
               the pad's rise and fall difference.          clk_core in phase with the data launch.      egress outputs             shift missed eg_clk hold by up to
                                                                                                                                    0.21 ns (r10); met in func and

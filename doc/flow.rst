@@ -450,7 +450,15 @@ a short stub and the long net ends beside the SRAM, and routes those nets
 alone. In r22 one write-data net of u_data_2 ran from a repair buffer right
 of the SRAM over it on Metal5 and down to its pin on the top edge through a
 Metal4 jog onto the SRAM's Metal4 supply pins (three shorts), through the
-detailed route, both antenna rounds and the ECO's route.
+detailed route, both antenna rounds and the ECO's route. The stage routed that
+net clean in a trial on ``route.odb``, but on r22's ``eco.odb`` it stopped at the
+end of its route (DRT-0206) on trunk nets that ``eco.odb`` already had open.
+
+In r22 the routed ECO's database left six trunk nets open (clock_spine_net
+and five ``clock_rib_*`` nets): sign-off found partial parasitics on them,
+as did the ECO's own extraction, while ``route.odb`` has none. No ECO session
+changed a trunk net, so the break lies in ``eco.tcl``'s route or antenna
+rounds; its cause is not yet found, and r22's final stage took ``route.odb``.
 The final stage takes the ECO's database by default; ``CORE_ROUTED=route.odb``
 makes it take the detailed router's and ``CORE_ROUTED=eco_pins.odb`` the SRAM
 pin stage's. On r10's routed block (runs r14 and r15) the

@@ -5,11 +5,13 @@ Narcissus-MLFR is signed off at two levels, the block mlfr_core and the
 padded chip mlfr_chip, by the ``signoff`` command with the configurations in
 signoff/, and by the project's own checks that ``make signoff`` runs beside
 it. Only SIGNOFF PASS at both levels signs the design off. Neither level has
-it yet. Every figure below names the run that made it (Runs). The RTL of
-every run since r05 is f967128. The latest block is r21's, judged by a whole
-sign-off run with ``--record``. The latest chip is r21's, built on r21's
-block and judged by a run of every check but drc and lvs. The chip's last
-whole run (r13) and its last drc (r17) are of r10's block.
+it yet. Every figure below names the run that made it (Runs). The block's RTL
+of every run since r05 is f967128; the chip's top changed in c0f551a
+(spi_miso on the push-pull pad). The latest block is r22's, judged by a whole
+sign-off run with ``--record``. The latest chip is r22's, built on r22's block
+and judged by a run of every check but mutants, power, ir, drc, lvs, levels
+and record; its mutants were judged on their own. The chip's last whole run
+is r21's, on r21's block.
 
 Verdicts
 --------
@@ -17,6 +19,13 @@ Verdicts
 ========= ================================== ============== ========================================
 Level     Run                                Verdict        Open
 ========= ================================== ============== ========================================
+mlfr_core r22, whole run with ``--record``   SIGNOFF FAIL,  routing and lvs failed (one shorted net);
+                                             22 passed      antenna, crossings and clocks failed only
+                                                            on stale pending rows, since removed;
+                                                            slack and electrical open
+mlfr_chip r22, ``--only`` of 24 checks, on   SIGNOFF        none failed; mutants passed on their own
+          r22's block                        PARTIAL,       (c0f551a); drc, lvs, power, ir, levels,
+                                             24 passed      record not run
 mlfr_core r21, whole run with ``--record``   SIGNOFF FAIL,  crossings failed; antenna, slack, clocks,
                                              24 passed      electrical open
 mlfr_chip r21, whole run with ``--record``,  SIGNOFF FAIL,  drc, lvs and record failed only on stale
@@ -43,99 +52,114 @@ figures of r10, since no whole chip run with ``--record`` has renewed them.
 Checks
 ------
 
-The sign-off command's checks at each level. The block's column is r21's
-whole run. The chip's column gives the latest run that judged each check,
-which is r21 for every check that its run made. n/a
-is the command's own verdict where a check has nothing to judge, and "not
-run" marks a check that no run of the present chip has made.
+The sign-off command's checks at each level. The block's column is r22's
+whole run. The chip's column gives the latest run that judged each check:
+r22 for the checks of its ``--only`` run, c0f551a for mutants, r21 for the
+rest. n/a is the command's own verdict where a check has nothing to judge,
+and "not run" marks a check that no run of the present chip has made.
 
 =========== ============ ============ ===================================================
 Check       mlfr_core    mlfr_chip    Figure or reason
-            r21
+            r22
 =========== ============ ============ ===================================================
-lock        pass         pass r17
-design      pass         pass r21
-bench       pass         pass r21     12 of 12 runs (r21)
-coverage    pass         pass r21     97.68% lines, 97.56% branches (r21)
-mutants     pass         pass r21     chip: 26 of 30 and 18 of 20
-gatesim     pass         pass r21     24 of 24 at both levels (r21)
-size        pass         pass r21
-equiv       pass         pass r21
-rtl         pass         pass r21
-structure   pass         pass r21
-crossings   fail         pass r21     block: a scan lockup latch on the ingress reset
-                                      synchronizer's first stage
-placement   pass         pass r21
-macros      pass         pass r21
-grid        pass         pass r21
-routing     pass         pass r21
-antenna     open         pass r21     block: 5 nets, worst ratio 461.6 against 200
-power       pass         pass r21     block 84.43 mW, chip 97.86 mW (r21)
-ir          pass         pass r21     block 0.25% on VDD, chip 0.299% on VSS, 0.546%
-                                      together (r21, ``make ir-em-chip``)
-drc         pass         pass r21     chip: every deck, the extra rules too, with the
-                                      block a checked macro (the chip's --record run)
-lvs         pass         pass r21     chip: the block a checked macro
-corners     pass         pass r21
-parasitics  pass         pass r21
-slack       open         pass r21     section Timing
-clocks      open         pass r21     block: 9 clock pins at 267 ps slew at typical
-electrical  open         open r21     block: 59 slew and 67 capacitance misses at slow;
-                                      chip: spi_miso pad at 10.25 pF
-sdc         pass         pass r21
-constrained pass         pass r21
-exceptions  pass         pass r21
-levels      n/a          open r17     the block has not passed sign-off
-goals       pass         not run
-record      n/a          not run      block: 20 figures written, not compared (r21)
+lock        pass         pass r22
+design      pass         pass r22
+bench       pass         pass r22     12 of 12 runs
+coverage    pass         pass r22     97.68% lines, 97.56% branches
+mutants     pass         pass         chip: 26 of 30 and 18 of 20 (c0f551a, the
+                         c0f551a      push-pull spi_miso)
+gatesim     pass         pass r22     24 of 24 at both levels
+size        pass         pass r22
+equiv       pass         pass r22
+rtl         pass         pass r22
+structure   pass         pass r22
+crossings   pass (row    pass r22     block: no chain ends on a synchronizer's first
+            stale)                    stage
+placement   pass         pass r22
+macros      pass         pass r22
+grid        pass         pass r22
+routing     fail         pass r22     block: three Metal4 shorts of net58117 (u_data_2's
+                                      A_DIN[48]) with the SRAM's supply pins
+antenna     pass (row    pass r22     block: none after two diode rounds
+            stale)
+power       pass         pass r21     block 84.44 mW (r22), chip 97.86 mW (r21)
+ir          pass         pass r21     block 0.248% on VDD (r22); chip 0.299% on VSS,
+                                      0.546% together (r21, ``make ir-em-chip``)
+drc         pass         pass r21     chip: every deck, the extra rules too, with r21's
+                                      block a checked macro; not run on r22's block
+lvs         fail         pass r21     block: net58117 shorted to VDD (r22); chip: r21's
+                                      block a checked macro, not run on r22's
+corners     pass         pass r22
+parasitics  pass         pass r22
+slack       open         pass r22     section Timing; chip setup +2.511 ns, hold
+                                      +0.215 ns
+clocks      pass (row    pass r22     block: the egress clock pins at the slew limit now
+            stale)
+electrical  open         pass r22     block: 14 slew and 9 capacitance misses at slow;
+                                      chip: spi_miso within the push-pull pad's tables
+sdc         pass         pass r22
+constrained pass         pass r22
+exceptions  pass         pass r22
+levels      n/a          open r21     the block has not passed sign-off
+goals       pass         pass r22
+record      n/a          not run      block: 20 figures written, not compared (r22)
 =========== ============ ============ ===================================================
 
 The project's own checks, run by ``make signoff`` or by their make targets:
 
-==================== ============================================ ====== =========
-Check                Result                                       Run    State
-==================== ============================================ ====== =========
-scan-shift           chains of 7,951 and 7,950 flops, 7 reset     r16    pass
-                     control flops toggled; not run on r21
-four-state           no control output unknown after reset, RTL   r13    pass
-                     and final.v inside the chip RTL
-clock-report         insertion 3.144 ns slow, 1.651 ns fast; skew r21    fail
-                     0.816 ns slow, 0.528 ns fast
-hold-share           515 hold cells (8,392 um2), 0.47% of cell    r21    pass
+==================== ============================================ ======= =========
+Check                Result                                       Run     State
+==================== ============================================ ======= =========
+scan-shift           chains of 7,951 and 7,950 flops, 7 reset     r22     pass
+                     control flops toggled
+four-state           no control output unknown after reset,       c0f551a pass
+                     spi_miso 0 while spi_cs_n is high (RTL);
+                     final.v inside the chip RTL at r13
+clock-report         insertion 3.077 ns slow, 1.668 ns fast; skew r22     fail
+                     0.711 ns slow, 0.518 ns fast (three designed
+                     attempts: 0.680, 0.816, 0.711 ns slow)
+hold-share           533 hold cells (8,597 um2), 0.48% of cell    r22     pass
                      area
-utilization          52.09% of the 2509.92 um core against the    r21    a figure
+utilization          52.23% of the 2509.92 um core against the    r22     a figure
                      planned 53%, in the frozen block outline of
                      2532.96 um (die 3292.96 um)
-ir-em                block drop 0.21%, Metal1 at 55.2% of its     r16    pass
-                     current limit
-ir-em-chip           chip drop 0.167% on VDD, 0.371% on VSS;      r17    pass
-                     worst cut at 68% of its limit
-tm2-spacing          no TopMetal2 pair closer than TM2.bR allows  r13    pass
-flat-timing          func slow setup -1.17 ns, hold -0.49 ns      r13    fail
-scan-data-proof      every scan_in load a scan data pin held off  r17    pass
+ir-em                block drop 0.248% VDD, 0.104% VSS, Metal1 at r22     pass
+                     16.1% of its current limit
+ir-em-chip           chip drop 0.139% on VDD, 0.299% on VSS, both r21     pass
+                     levels 0.546%; worst cut at 57.3%
+tm2-spacing          no TopMetal2 pair closer than TM2.bR allows  r13     pass
+flat-timing          func slow setup -0.824 ns (1659 endpoints);  r22     fail
+                     func and shift fast hold -0.183 ns (25);
+                     shift slow met
+scan-data-proof      every scan_in load a scan data pin held off  r17     pass
                      by scan_en; selftest rejects 6 of 6 edits
-==================== ============================================ ====== =========
+==================== ============================================ ======= =========
 
 Timing
 ------
 
 Setup and hold slack of the block in ns, worst over all endpoints, from the
-sign-off reports of r21. Met marks a check that passed, whose slack the run's
-log does not give. The routed ECO stopped on DRT-1231 in r21, so the block
-was judged on ``route.odb`` without it.
+sign-off reports of r22 (final stage from ``route.odb``). Hold includes
+removal.
 
 ===== ================= ================== ==================
 Mode  Corner            Setup              Hold
 ===== ================= ================== ==================
-func  slow_1p08V_125C   -1.561             -0.139
-func  typ_1p20V_25C     met                -0.197
-func  fast_1p32V_m40C   met                -0.214
-shift slow_1p08V_125C   met                -0.139
-shift typ_1p20V_25C     met                -0.197
-shift fast_1p32V_m40C   met                -0.214
+func  slow_1p08V_125C   -1.406             -0.003
+func  typ_1p20V_25C     +2.503             -0.100
+func  fast_1p32V_m40C   +2.982             -0.215
+shift slow_1p08V_125C   +2.917             -0.002
+shift typ_1p20V_25C     +5.278             -0.100
+shift fast_1p32V_m40C   +6.525             -0.147
 ===== ================= ================== ==================
 
-The block's slow func setup misses at 2523 endpoints (TNS -898 ns), worst
+In r22 the block's slow func setup misses at 3198 endpoints (TNS -1545 ns),
+worst from ``u_reorder.s4_stored`` into ``s5_dirty`` and ``stored_any``; the
+fast func figure is a removal from spi_cs_n into the SPI shift register's
+resets, and the hold paths are the scan paths from ``stored_mask`` into
+``end_mask``.
+
+In r21 the block's slow func setup missed at 2523 endpoints (TNS -898 ns), worst
 from ``register_address[2]`` to the GATE pin of the link table's config
 clock gates, whose clock pins are 0.96 ns ahead of the flops. The hold
 misses are scan paths between ``u_reorder.stored_mask`` bits (18 to 45

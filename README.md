@@ -12,62 +12,64 @@ SRAM macros. It is hardened as the block `mlfr_core` inside the padded chip
 
 ![mlfr_core after routing](runs/pictures/mlfr_core_route.png)
 
-The design is **not signed off**. This pass moved both levels to the
-outline frozen with the RTL (block 2532.96 um, die 3292.96 um), replaced the
-stock clock tree by a designed one, made the routed ECO the stage that the
-final stage takes, and gave the block fill rules of its own. The block of
-run r21 has been judged by the whole `signoff run --record`: SIGNOFF OPEN,
-with setup, hold, clock slew, electrical, antenna and one crossing open, as
-the table below says. The chip on it has been judged by the whole
-`signoff run --record` too: DRC and LVS now pass with the block taken as a
-checked macro, and only the spi_miso pad load and the level check (which
-needs a passing block) remain, beside three pending rows that no longer had
-anything failing under them and were removed after the run.
+The design is **not signed off**. This pass made the third attempt at the
+designed clock tree (the taps balanced again on global-route parasitics),
+gave the global-route repair the margins that r21's routed loss calls for,
+split the long egress leaf nets, took spi_miso onto the push-pull 16 mA pad
+(driven at all times, stated in the interface manual), and ran the block of
+run r22 through the routed ECO for the first time on the frozen outline. The
+ECO's database came out with six trunk clock nets open, so r22's final stage
+took the detailed router's database, as r21's did. That block has been judged
+by the whole `signoff run --record`: antenna, crossings and the clocks check
+now find nothing failing, and setup, hold and electrical stay open, as the
+table below says. The chip on it is described under Targets.
 
 ## Targets
 
-Block figures are from run r21 in runs/runs.rst: the frozen RTL of f967128
-and the block flow of 1270bb5 (designed tree, fanout split), from r20's
-placement on the frozen outline, with `CORE_ROUTED=route.odb` because the
-routed ECO stopped, and the whole `signoff run signoff/mlfr_core.toml
---record`. Chip figures are from the chip flow of this commit on r21's block, judged
-by the whole `signoff run signoff/mlfr_chip.toml --record` (SIGNOFF FAIL:
-drc, lvs and record failed only because their pending rows had nothing left
-to cover, and were removed after the run; electrical and levels open), and
-runs/signoff.csv holds both levels' figures of r21. Later commits change
-only documents, the bench's records and the scan stitching (8f8a347), which
-no layout run has used yet.
+Block figures are from run r22 in runs/runs.rst: the frozen RTL of f967128
+and the block flow of 668981a (the taps balanced again at global route, the
+span split, repair margins from r21), with `CORE_ROUTED=route.odb` because the
+routed ECO left six trunk clock nets open, judged by the whole
+`signoff run signoff/mlfr_core.toml --record` (SIGNOFF FAIL: antenna,
+crossings and clocks failed only on pending rows that had nothing left under
+them, removed after the run; lvs failed on one shorted net; slack and
+electrical open). Chip figures are from the chip flow of bf17815 on r22's
+block, judged by `signoff run signoff/mlfr_chip.toml --only` of every check
+but mutants, power, ir, drc, lvs, levels and record (see runs/runs.rst, record
+r22); its mutants were run on their own on c0f551a. The chip's last whole
+`--record` run is r21's, whose figures runs/signoff.csv still holds for the
+chip. Later commits change only documents.
 
 | Target | Bar | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, both modes, all corners | slack >= 0 | block: -1.56 ns func slow at the link table's config clock gates (2523 endpoints, TNS -898 ns), met at typical and fast and in shift; chip: +2.33 ns | signoff slack | open at the block |
-| Hold, removal, both modes, all corners | slack >= 0 | block: hold -0.14 ns slow, -0.20 ns typical, -0.21 ns fast (stored_mask scan paths); removal -0.11 ns at fast from spi_cs_n; eg_clk output hold in shift met; chip: +0.29 ns | signoff slack | open at the block |
-| Slew, capacitance, fanout | Liberty and SDC limits | block: 59 slew and 67 capacitance misses at slow, no fanout miss; chip: spi_miso pad at 10.25 pF against tables that end at 10 pF | signoff electrical | open |
-| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 3.14 ns at slow (flops 2.33 to 3.14 ns, SRAMs 2.33 to 2.51 ns, clk_egress 2.61 to 2.80 ns), 1.65 ns at fast | `make clock-report` on r21's final.odb with final.spef | met |
-| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | 0.816 ns slow, 0.528 ns fast (r20: 0.680 and 0.466 ns; r16's stock tree 1.72 and 1.37 ns) | `make clock-report` | open at slow |
-| Clock pins and port registers (sign-off clocks) | 150 ps slew at typical; port registers within 500 ps of the mean | 9 clock pins at 267 ps behind the egress reset; port skew of clk_ingress and in shift now within the limit | signoff clocks | open |
-| Hold buffers | < 10% of cell area | 0.47% in the block (515 cells, 8,392 um2, r21) | `make hold-share` | met |
-| Static IR drop | 2% block, 1% chip, 3% together | block 0.25% (r21); chip: 0.139% VDD, 0.299% VSS; both levels together 0.546% (`make ir-em-chip` on the whole chip run of r21) | signoff ir, `make ir-em`, `make ir-em-chip` | met |
-| Grid within the DC current limits of the LEF | met | block: worst Metal1 at 15.5% of the limit (r21); chip: worst cut at 57.3% (TopVia2 at the top VSS feed, r21) | `make ir-em`, `make ir-em-chip`, signoff ir | met |
+| Setup, both modes, all corners | slack >= 0 | block: -1.41 ns func slow, u_reorder.s4_stored into s5_dirty and stored_any (3198 endpoints, TNS -1545 ns), met at typical and fast and in shift (r21: -1.56 ns at the link table's config gates, now off the worst list); chip: +2.51 ns (r22 chip) | signoff slack | open at the block |
+| Hold, removal, both modes, all corners | slack >= 0 | block: hold -0.003 ns slow, -0.10 ns typical, -0.15 ns fast (stored_mask scan paths into end_mask); removal -0.22 ns at fast from spi_cs_n; chip: +0.21 ns (r22 chip) | signoff slack | open at the block |
+| Slew, capacitance, fanout | Liberty and SDC limits | block: 14 slew and 9 capacitance misses at slow, 2 capacitance misses at typical, no fanout miss (r21: 59 and 67); chip: passes at every corner and mode, spi_miso now on the push-pull pad (r22 chip; r21: 10.25 pF on the tri-state pad) | signoff electrical | open at the block |
+| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 3.08 ns at slow (flops 2.38 to 3.08 ns, SRAMs 2.37 to 2.57 ns, clk_egress 2.56 to 2.99 ns), 1.67 ns at fast | `make clock-report` on r22's final.odb with final.spef | met |
+| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | 0.711 ns slow, 0.518 ns fast (r22); best of the three designed attempts 0.680 ns slow (r20), r21 0.816 ns; r16's stock tree 1.72 ns | `make clock-report` | missed after three attempts (cause: limitations) |
+| Clock pins and port registers (sign-off clocks) | 150 ps slew at typical; port registers within 500 ps of the mean | all items pass (r22); the egress leaf nets split by span | signoff clocks | met |
+| Hold buffers | < 10% of cell area | 0.48% in the block (533 cells, 8,597 um2, r22) | `make hold-share` | met |
+| Static IR drop | 2% block, 1% chip, 3% together | block 0.248% VDD, 0.104% VSS (r22, `make ir-em`); chip: 0.139% VDD, 0.299% VSS, 0.546% together (r21's chip) | signoff ir, `make ir-em`, `make ir-em-chip` | met |
+| Grid within the DC current limits of the LEF | met | block: worst Metal1 at 16.1% of the limit (r22); chip: worst cut at 57.3% (TopVia2, r21's chip) | `make ir-em`, `make ir-em-chip`, signoff ir | met |
 | TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation (r17; not measured on the new die) | `make tm2-spacing` | met (earlier run) |
-| Core utilization | 53% | 52.09% of the frozen 2509.92 um core (cells 1,789,017 um2, macros 1,492,577 um2, r21) | `make utilization` | met |
-| Routing | no violation, no open | block: clean, 0 router violations, 0 unrouted nets (r21); chip: clean | signoff routing | met |
-| DRC | none | block: clean with the project's fill (r21); chip with r21's block as a checked macro: clean, every deck run, the extra rules too (648 recommended Pad.fR markers where a bond pad meets its I/O cell lie inside the kit's cells and are not counted) | signoff drc | met |
-| LVS | clean | block: clean (r21); chip: clean, the block a checked macro (r21) | signoff lvs | met |
-| Antennas | none | block: 5 nets, worst ratio 461.6 against 200 (r21); chip: clean | signoff antenna | open |
-| Crossings | every crossing listed and of its scheme | block: fails, a scan lockup latch on the ingress reset synchronizer's first stage (r21; stitching fixed in 8f8a347, not yet laid out); chip: passes | signoff crossings | open |
-| Gate-level simulation | every run from three random starts and all ones | 24 of 24 at the block (r21); chip: 24 of 24 | signoff gatesim | met |
-| Scan shift through every chain | every bit out, every reset-control flop toggled | pass on r16's final.v (not run on r21) | `make scan-shift` | met (earlier run) |
-| Scan inputs in the functional mode | every load a scan data pin held off by scan_en | pass on r10's final netlists, selftest 6 of 6 edits rejected (not run on r21) | `make scan-data-proof` | met (earlier run) |
-| No control output unknown after reset (Icarus) | none | pass on the RTL and on final.v inside the chip RTL (r13) | `make four-state`, `four-state-gates` | met |
-| Flat timing across the hierarchy | slack >= 0 | r21 with the chip of this commit and the flow's SPEFs: func slow setup -0.81 ns (606 endpoints), hold -0.08 ns; func fast hold -0.25 ns (50); shift hold -0.08 ns slow, -0.25 ns fast (r13: setup -1.17 ns, hold -0.49 ns) | `make flat-timing` | open |
-| Throughput, release burst | <= 4.0 cycles between eg_sof | 4.00, now a failing check of the throughput run | bench throughput | met |
+| Core utilization | 53% | 52.23% of the frozen 2509.92 um core (cells 1,797,902 um2, macros 1,492,577 um2, r22) | `make utilization` | met |
+| Routing | no violation, no open | block: three Metal4 shorts of net58117 with the SRAM supply pins of u_data_2, no open (r22; r21 clean); chip: clean (r22 chip) | signoff routing | open at the block |
+| DRC | none | block: clean with the project's fill (r22); chip: clean with r21's block as a checked macro (r21), not run on r22's block | signoff drc | met at the block |
+| LVS | clean | block: one short, net58117 (u_data_2's A_DIN[48]) to VDD through the SRAM's Metal4 supply pins (r22; r21 clean); chip: clean on r21's block, not run on r22's | signoff lvs | open at the block |
+| Antennas | none | block: none (r22, two diode rounds); chip: clean (r22 chip) | signoff antenna | met |
+| Crossings | every crossing listed and of its scheme | block: passes, no chain ends on a synchronizer's first stage (r22); chip: passes (r22 chip) | signoff crossings | met |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 at the block (r22); chip: 24 of 24 (r22 chip) | signoff gatesim | met |
+| Scan shift through every chain | every bit out, every reset-control flop toggled | pass on r22's final.v (chains of 7,951 and 7,950 flops) | `make scan-shift` | met |
+| Scan inputs in the functional mode | every load a scan data pin held off by scan_en | pass on r10's final netlists, selftest 6 of 6 edits rejected (not run on r22) | `make scan-data-proof` | met (earlier run) |
+| No control output unknown after reset (Icarus) | none | pass on the RTL with spi_miso driven to 0 while spi_cs_n is high (c0f551a); final.v inside the chip RTL (r13) | `make four-state`, `four-state-gates` | met |
+| Flat timing across the hierarchy | slack >= 0 | r22 with the chip of bf17815 and the flow's SPEFs: func slow setup -0.82 ns (1659 endpoints), hold met; func and shift fast hold -0.18 ns (25, the stored_mask scan paths); shift slow met (r21: -0.81 ns and -0.25 ns) | `make flat-timing` | open |
+| Throughput, release burst | <= 4.0 cycles between eg_sof | 4.00, a failing check of the throughput run above it | bench throughput | met |
 | Release latency | 14 core cycles; 22 at the pins | 14.96 at the pins; RTL assertion holds in every run | bench latency | met |
 | Cells | about 31,000 planned | 61,947 logic cells, 131,292 after synthesis with buffers, 15,901 flops | signoff size | plan corrected |
 | Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.68% lines, 97.56% branches at both levels, no exclusion | make ci | met |
-| Mutants | 26 of 30 and 14 of 20 | block passes (r21); chip 26 of 30 and 18 of 20 | signoff mutants | met |
-| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF FAIL (r21, --record: crossings failed, with no pending row at the time, and antenna, slack, clocks, electrical open); chip: SIGNOFF FAIL (r21, --record: 26 passed; drc, lvs and record failed on stale pending rows only; electrical and levels open) | signoff run | open |
+| Mutants | 26 of 30 and 14 of 20 | block passes (r22); chip 26 of 30 and 18 of 20 with the push-pull spi_miso (c0f551a, `--only mutants`) | signoff mutants | met |
+| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF FAIL (r22, --record: lvs failed on net58117; antenna, crossings and clocks failed on stale pending rows only, since removed; slack and electrical open); chip: SIGNOFF PARTIAL (r22 chip, --only of 24 checks, all passed; mutants passed on their own; drc, lvs, power, ir, levels and record not run on r22's block); last whole run r21: SIGNOFF FAIL on stale rows only, electrical and levels open | signoff run | open |
 
 ## make signoff from a clean checkout
 
@@ -75,10 +77,11 @@ Run r13 cloned 424724c and ran `make signoff` with an empty HOME: the build
 stages took 8,552 s and wrote the same block as r10, byte for byte, and the
 sign-off part took 2,946 s. The flow of this commit (frozen outline,
 designed clock tree, routed ECO as a default stage, the project's fill rules)
-has not been run from a clean checkout. Its block runs r20 and r21 were made
+has not been run from a clean checkout. Its block runs r20 to r22 were made
 stage by stage with make in build folders of their own, from the scan
-database of the same RTL, and r21's sign-off used `CORE_ROUTED=route.odb`
-because its routed ECO stopped (below).
+database of the same RTL, and r21's and r22's sign-off used
+`CORE_ROUTED=route.odb` (r21: the ECO stopped on DRT-1231; r22: the ECO's
+database has six trunk clock nets open).
 
 ## What is closed and what is open
 
@@ -86,21 +89,25 @@ Closed:
 
 - The specification, interface manual, review table (R1 to R17) and the two
   Murphi models (`make model`).
-- The full RTL at LINKS = 48, frozen at f967128.
+- The full RTL at LINKS = 48, frozen at f967128 (the block); the chip's top
+  (rtl/mlfr_chip.v) changed in c0f551a to drive spi_miso with the push-pull
+  16 mA pad, stated in the interface manual (section SPI) as a point-to-point
+  output driven at all times.
 - The testbench: twelve runs, all passing at both levels, 97.68% line and
   97.56% branch coverage with no exclusion, in CI. The chip's mutant check
-  passes (26 of 30, 18 of 20 in control logic) with the release-burst rate
-  now failing the throughput run and the open_join run.
+  passes (26 of 30, 18 of 20 in control logic) with the push-pull spi_miso.
 - Constraints by mode at both levels, both levels' crossings listed and
-  passing, and scan_in's functional bound with its structural proof.
+  passing (the block's again from r22), and scan_in's functional bound with
+  its structural proof.
 - The frozen outline: core 2509.92 um, block 2532.96 um, die 3292.96 um
   (the limits' die_area_um2 goals).
-- The designed clock tree (flow document, Clock tree): root, trunk, spine,
-  four channel ribs with H-trees to 32 tap sites, own taps for the SRAMs, the
-  egress gate and the test clock muxes, the tree builder only below the taps,
-  and trim buffers that balance the taps by delay. After routing it meets
+- The designed clock tree (flow document, Clock tree), with the taps balanced
+  at the tree stage and again at global route (r22). After routing it meets
   the 3.5 ns insertion limit at both corners and the 0.6 ns skew limit at
-  fast (runs r20 and r21).
+  fast, and sign-off's clocks check passes (r22).
+- Block antennas (none in r22) and the block's DRC.
+- The chip's electrical check, the spi_miso load included, and every chip
+  check that was run on r22's block (24 of them).
 - The block flow from RTL to GDS with the routed ECO as the stage that the
   final stage takes, and the project's fill rules, which leave TopMetal2 to
   the chip.
@@ -113,31 +120,38 @@ Closed:
 
 Open (each failing sign-off check has a row in tb/pending):
 
-- Block timing: slow setup and hold misses after routing (run r21), on nets
-  detoured round the SRAMs and at clock gates; slew, capacitance and fanout
-  misses on a few dozen nets.
-- Clock skew at slow after routing: 0.680 ns (r20) and 0.816 ns (r21)
-  against 0.6 ns. The taps are balanced on placement estimates, and single
-  leaf nets of the routed tree come up to 0.5 ns late.
-- The routed ECO stopped in r21 on three address pins of one data SRAM
-  without an access point (DRT-1231) after three attempts; r20's ran
-  through.
-- At the chip: the spi_miso pad load (a limit of the kit's tables), the
-  level check (which needs the block signed off) and flat timing. A whole
-  chip run after the removal of the three stale pending rows.
+- Block setup at slow: -1.41 ns in r22, now on the reorder engine's dirty
+  and stored_any terms from s4_stored (logic depth with single-drive gates on
+  routed nets, and clock skew); the restructured dirty term, proved equal by
+  Yosys, is the next RTL step. Hold and removal at fast (-0.15 and -0.22 ns),
+  14 slew and 9 capacitance misses at slow.
+- Block routing and LVS: one net (net58117, u_data_2's A_DIN[48]) shorted to
+  the SRAM's Metal4 supply pins in r22.
+- The routed ECO: r22's ran through and estimated -0.49 ns of slow setup,
+  but its database has six trunk clock nets open; the cause is not found.
+- Clock skew at slow: 0.680 ns (r20), 0.816 ns (r21) and 0.711 ns (r22)
+  against 0.6 ns, the target missed after three designed attempts (cause in
+  the limitations).
+- At the chip: DRC and LVS on r22's block, the level check (which needs the
+  block signed off), a whole `--record` run, and flat timing.
 - `make signoff` from a clean checkout of the present flow, and release 1.0.
 
 ## RTL freeze
 
-The RTL is frozen at commit f967128 (registered link lookup and reorder
-look-ahead). Nothing in `rtl/` has changed since; the runs r06 to r21 were
+The block's RTL is frozen at commit f967128 (registered link lookup and reorder
+look-ahead). Nothing in `rtl/` but the chip's top (the spi_miso pad, c0f551a)
+has changed since; the runs r06 to r22 were
 all made on that RTL. The 20 worst setup paths of r16 and r18 were split into
 data delay and skew (record r19): none misses by logic depth on routed or
 estimated wires except the reorder engine's dirty flag by 0.16 ns on r16's
 placement estimate, so the RTL stays frozen; a restructured term for that
 flag, proved equal by Yosys, is held back until a routed run shows the path
-missing on its own. Any change after freeze is an ECO with its patch in
-`eco/`.
+missing on its own. Run r22 shows it: with the detours repaired at global
+route, the worst slow setup paths (-1.41 ns routed, -0.49 ns after the ECO's
+estimate) are the dirty and stored_any terms from s4_stored, through about 25
+gates. The restructuring is therefore the next change to the RTL, with a new
+layout run; it is not made in this commit. Any change after freeze is an ECO
+with its patch in `eco/`.
 
 ## Outline for the limits
 
@@ -186,7 +200,7 @@ Debian's `rumur` (`apt-get install rumur`).
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage` at both levels, the four-state simulation and its selftest, the block flow through global placement with its constraint checks, the floorplan and scan check, and `signoff run --early` at both levels |
 | `make core-gds` | the block from RTL to `build/mlfr_core/final.gds` (synthesis, scan, floorplan, grid, placement, clock tree, hold per corner and mode, global and detailed routing, final stage) |
-| `make core-eco` | the routed ECO on `route.odb` and its reports; the final stage takes `eco.odb` (`CORE_ROUTED=route.odb` for the router's database) |
+| `make core-eco` | the routed ECO on `route.odb` and its reports; the final stage takes `eco.odb` (`CORE_ROUTED=route.odb` for the router's database, `CORE_ROUTED=eco_pins.odb` for the SRAM-pin stage after the ECO, not yet seen to work on an ECO database) |
 | `make core-views` | the block's LEF abstract, Liberty per corner and netlist for the chip |
 | `make chip-gds` | the chip's pad ring, block placement, grid, top routing, seal ring and fill, on the block's views and GDS |
 | `make signoff` | every level to GDS and views, then `signoff run` at the block and then at the chip, whose run reads the block's report (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) and every project check (scan shift, four-state, clock report, hold share, utilization, IR and current density, TopMetal2 spacing, flat timing, scan data proof, and their selftests); verdicts in `build/signoff_summary.txt` |
