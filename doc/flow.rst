@@ -457,8 +457,14 @@ end of its route (DRT-0206) on trunk nets that ``eco.odb`` already had open.
 In r22 the routed ECO's database left six trunk nets open (clock_spine_net
 and five ``clock_rib_*`` nets): sign-off found partial parasitics on them,
 as did the ECO's own extraction, while ``route.odb`` has none. No ECO session
-changed a trunk net, so the break lies in ``eco.tcl``'s route or antenna
-rounds; its cause is not yet found, and r22's final stage took ``route.odb``.
+changed a trunk net, and the trunk nets' wires are the same in ``route.odb``
+and in the sessions' last database (``eco_hold.odb``), but different in
+``eco.odb`` (written out as DEF: clock_root_net, clock_spine_net and the rib
+nets rerouted, with fewer of their rule's tapers). So ``eco.tcl``'s detailed
+route, which reads no guide file, rerouted the trunk and left six of its nets
+open. Holding the trunk's wires through the ECO's route (as special nets, or
+with guides for every net) is the step that follows; r22's final stage took
+``route.odb``.
 The final stage takes the ECO's database by default; ``CORE_ROUTED=route.odb``
 makes it take the detailed router's and ``CORE_ROUTED=eco_pins.odb`` the SRAM
 pin stage's. On r10's routed block (runs r14 and r15) the

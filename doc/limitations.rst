@@ -26,8 +26,8 @@ r22).
     ``u_reorder.stored_mask`` into ``end_mask`` (1 to 28 endpoints). Removal
     misses by 0.22 ns at fast, from spi_cs_n into the resets of the SPI shift
     register. The routed ECO of r22 estimated -0.49 ns of slow setup and
-    -0.12 ns of fast hold on its own database, whose trunk nets are open, so
-    those figures are not results.
+    -0.12 ns of fast hold on its own database, whose trunk nets its
+    detailed route rerouted and left open, so those figures are not results.
 
 ``mlfr_core:electrical``
     Run r22. At slow, 14 pins are over their slew limit and 9 over their

@@ -128,7 +128,9 @@ Open (each failing sign-off check has a row in tb/pending):
 - Block routing and LVS: one net (net58117, u_data_2's A_DIN[48]) shorted to
   the SRAM's Metal4 supply pins in r22.
 - The routed ECO: r22's ran through and estimated -0.49 ns of slow setup,
-  but its database has six trunk clock nets open; the cause is not found.
+  but its detailed route rerouted the clock trunk (the sessions left it as
+  routed) and left six trunk nets open; the trunk's wires must be held
+  through that route.
 - Clock skew at slow: 0.680 ns (r20), 0.816 ns (r21) and 0.711 ns (r22)
   against 0.6 ns, the target missed after three designed attempts (cause in
   the limitations).
