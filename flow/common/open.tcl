@@ -203,6 +203,18 @@ proc count_markers {report} {
     return [regexp -all {violation type} $text]
 }
 
+# signal nets with two pins or more and no wire
+proc count_open_nets {block} {
+    set open_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr open_nets
+        }
+    }
+    return $open_nets
+}
+
 proc stage_done {name started} {
     set seconds [expr {[clock seconds] - $started}]
     puts [format "FLOW %s done in %d s" $name $seconds]

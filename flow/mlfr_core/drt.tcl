@@ -32,13 +32,7 @@ set markers [count_markers $reports/drt_drc.rpt]
 # violations left here are judged by sign-off's deck, and an ECO stage works on this database
 set stream [open $reports/drt_result.txt w]
 puts $stream "violations $markers"
-set open_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr open_nets
-    }
-}
+set open_nets [count_open_nets [ord::get_db_block]]
 puts $stream "unrouted_nets $open_nets"
 close $stream
 puts "drt: $markers violations, $open_nets unrouted nets"

@@ -17,18 +17,11 @@ set list [open $build/eco_hold.nets]
 set changed [lsearch -all -inline -not [split [read $list] "\n"] ""]
 close $list
 
+source flow/mlfr_core/route_changed.tcl
+
 # nets that the detailed router left with violations lose their wires and are routed again from their guides
 # (r22: one write-data net of u_data_2 shorted to the SRAM's Metal4 supply pins through two antenna rounds)
-set violating {}
-if {[file exists $reports/drt_drc.rpt]} {
-    set stream [open $reports/drt_drc.rpt]
-    foreach {match net_name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-        if {$net_name ni {VDD VSS} && $net_name ni $violating} {
-            lappend violating $net_name
-        }
-    }
-    close $stream
-}
+set violating [expr {[file exists $reports/drt_drc.rpt] ? [violating_nets $reports/drt_drc.rpt] : {}}]
 foreach net_name $violating {
     set net [$block findNet $net_name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -44,32 +37,15 @@ if {[catch {check_placement -verbose -report_file_name $reports/eco_check.txt} m
     flow_fail "eco: cells are not legal ($message), see $reports/eco_check.txt"
 }
 
-source flow/mlfr_core/route_changed.tcl
-
 set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 route_changed $route_arguments $reports/eco_route.log
 
-# rerouted long nets can break antenna rules again. The fill comes out while the diodes are placed, as in drt.tcl.
-for {set round 0} {$round < $route_antenna_rounds} {incr round} {
-    if {![check_antennas -report_file $reports/eco_antennas_$round.txt]} break
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1
-    filler_placement $route_fill_cells
-    global_connect
-    route_changed $route_arguments $reports/eco_route_antennas_$round.log
-}
-check_antennas -report_file $reports/eco_antennas.txt
+antenna_rounds $route_antenna_rounds eco $route_arguments
 
 write_db $build/eco.odb
 
 set markers [count_markers $reports/eco_drc.rpt]
-set open_nets 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr open_nets
-    }
-}
+set open_nets [count_open_nets $block]
 set stream [open $reports/eco_result.txt w]
 puts $stream "nets routed again [llength $changed]"
 puts $stream "violations $markers"

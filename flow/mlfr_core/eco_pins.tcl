@@ -21,18 +21,12 @@ set_routing_layers -signal $place_routing_layers -clock $cts_routing_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set violating {}
+source flow/mlfr_core/route_changed.tcl
 set report $reports/eco_drc.rpt
 if {![file exists $report]} {
     flow_fail "eco pins: no $report from the routed ECO"
 }
-set stream [open $report]
-foreach {match net_name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-    if {$net_name ni {VDD VSS} && $net_name ni $violating} {
-        lappend violating $net_name
-    }
-}
-close $stream
+set violating [violating_nets $report]
 
 remove_fillers
 global_route -start_incremental -allow_congestion
@@ -65,10 +59,11 @@ foreach net_name $violating {
         lassign [lindex [lsort -integer -index 0 $edges] 0] distance px py
         # insert_buffer may number the names it is given, so the buffer is found as the pin's new driver
         set stub [$iterm getNet]
-        set buffer [[$stub getFirstOutput] getInst]
-        if {$stub eq "NULL" || $stub eq $net || ![string match ${name}* [$buffer getName]]} {
+        set driver [expr {$stub eq "NULL" || $stub eq $net ? "NULL" : [$stub getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match ${name}* [[$driver getInst] getName]]} {
             flow_fail "eco pins: no buffer in front of $pin after insert_buffer"
         }
+        set buffer [$driver getInst]
         $buffer setLocation $px $py
         $buffer setPlacementStatus PLACED
         lappend touched [$stub getName]
@@ -106,29 +101,14 @@ global_route -end_incremental -allow_congestion
 filler_placement $route_fill_cells
 global_connect
 
-source flow/mlfr_core/route_changed.tcl
 set route_arguments [list -output_drc $reports/eco_pins_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 route_changed $route_arguments $reports/eco_pins_route.log
-for {set round 0} {$round < $eco_pin_antenna_rounds} {incr round} {
-    if {![check_antennas -report_file $reports/eco_pins_antennas_$round.txt]} break
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1
-    filler_placement $route_fill_cells
-    global_connect
-    route_changed $route_arguments $reports/eco_pins_route_antennas_$round.log
-}
-check_antennas -report_file $reports/eco_pins_antennas.txt
+antenna_rounds $eco_pin_antenna_rounds eco_pins $route_arguments
 
 write_db $build/eco_pins.odb
 
 set markers [count_markers $reports/eco_pins_drc.rpt]
-set open_nets 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr open_nets
-    }
-}
+set open_nets [count_open_nets $block]
 set stream [open $reports/eco_pins_result.txt w]
 puts $stream "nets with violations [llength $violating], pin buffers $added"
 puts $stream "violations $markers"

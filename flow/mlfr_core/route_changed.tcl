@@ -1,3 +1,5 @@
+# detailed routing on a routed block, shared by the routed ECO (eco.tcl) and the SRAM-pin stage (eco_pins.tcl)
+
 # the router can stop with DRT-1231 on a pin without an access point, on a net that no session touched.
 # Those nets lose their wires as well and the router runs again. In r21 it stopped three times in a row on the
 # address pins of one data SRAM, one pin each time, so a pin of an SRAM takes the wires of all the nets on that
@@ -38,4 +40,32 @@ proc route_changed {arguments log} {
             }
         }
     }
+}
+
+# the signal nets that a detailed router's report lists with violations
+proc violating_nets {report} {
+    set nets {}
+    set stream [open $report]
+    foreach {match net_name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+        if {$net_name ni {VDD VSS} && $net_name ni $nets} {
+            lappend nets $net_name
+        }
+    }
+    close $stream
+    return $nets
+}
+
+# rerouted long nets can break antenna rules again. The fill comes out while the diodes are placed, as in drt.tcl.
+# prefix names the rounds' reports and logs
+proc antenna_rounds {rounds prefix arguments} {
+    global reports route_fill_cells
+    for {set round 0} {$round < $rounds} {incr round} {
+        if {![check_antennas -report_file $reports/${prefix}_antennas_$round.txt]} break
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1
+        filler_placement $route_fill_cells
+        global_connect
+        route_changed $arguments $reports/${prefix}_route_antennas_$round.log
+    }
+    check_antennas -report_file $reports/${prefix}_antennas.txt
 }
