@@ -15,7 +15,8 @@ include scripts/release.mk
 .PHONY: ci check-lock check-function check-early pictures signoff signoff-core signoff-chip
 
 # the checks that every landing runs
-ci: check-lock check-function four-state four-state-selftest core-gpl core-check check-early
+ci: check-lock check-function four-state four-state-selftest reorder-terms reorder-terms-selftest core-gpl core-check \
+	check-early
 
 check-lock:
 	signoff lock
@@ -39,7 +40,8 @@ SIGNOFF_FINAL := CLOCK_ODB=build/mlfr_core/final.odb CLOCK_SPEF=build/mlfr_core/
 	HOLD_ODB=build/mlfr_core/final.odb HOLD_CHIP_ODB=build/mlfr_chip/final.odb UTIL_ODB=build/mlfr_core/final.odb
 SIGNOFF_STEPS := signoff-core signoff-chip scan-shift scan-shift-selftest four-state four-state-selftest \
 	four-state-gates four-state-gates-selftest clock-report hold-share hold-share-chip utilization ir-em ir-em-chip \
-	tm2-spacing layout-selftests flat-timing flat-timing-selftest scan-data-proof scan-data-proof-selftest
+	tm2-spacing layout-selftests flat-timing flat-timing-selftest scan-data-proof scan-data-proof-selftest \
+	reorder-terms reorder-terms-selftest
 
 signoff: core-gds core-views chip-gds
 	@mkdir -p build; : > $(SIGNOFF_SUMMARY); failed=0; started=$$(date +%s); \

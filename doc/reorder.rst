@@ -250,6 +250,19 @@ same cycle. Its row then reaches the memory with the newer one, and a dirty
 bit carries the pending write along. A drain of a whole run therefore writes
 its row once, at the end.
 
+The dirty bit is set when the update changed the row, and stored_any follows
+the new stored mask. Both are taken from the operation's outcome, not by
+comparing the new row with the old one or the new mask with zero: the row
+changes exactly on a fragment in order, a timeout that fires, a store into an
+idle row (its time stamp), the first drop (its flag) and a fix of an open tail
+or release reference; the mask is non-zero after a fragment in order exactly
+when a bit above bit 0 was set, after a store always, and otherwise when it
+was non-zero before. The comparisons through the row's multiplexers were the
+block's worst setup paths in run r22 (-1.41 ns and -1.21 ns at the slow
+corner). ``make reorder-terms`` proves both terms equal to the comparisons
+for every register state and input, and ``make reorder-terms-selftest`` sees
+the proof fail on two copies with one term changed.
+
 Memory port schedule
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -387,14 +387,14 @@ draw survive.
 =============================================== ========================================================
 Survivor                                        Why it stays
 =============================================== ========================================================
-mlfr_reorder.v:918, ``next_count >= 56`` read   The flag only stalls issue while a frame of 56 or more
+mlfr_reorder.v:930, ``next_count >= 56`` read   The flag only stalls issue while a frame of 56 or more
 as ``>= 58``                                    fragments is in flight, so that a drop of more than 63
                                                 has its cycles. A frame needs 63 fragments for that, and
                                                 at 58 the flag still comes in time, so the mutant only
                                                 removes stalls for frames of 56 and 57 fragments, which
                                                 the pins show as a few cycles of timing within the
                                                 manual's bounds.
-mlfr_reorder.v:962, the dirty flag carried      The change is lost only when an operation that changes
+mlfr_reorder.v:974, the dirty flag carried      The change is lost only when an operation that changes
 only when the earlier row was clean             a bundle's row is followed in the very next cycle by a
                                                 timeout check of the same bundle that does not fire,
                                                 with nothing after it on that bundle. At the pins that
@@ -420,7 +420,7 @@ mlfr_sync.v:13, the egress reset's second     every run: eg_valid, eg_sof and eg
 stage not reset                               rst_n falls
 mlfr_egress.v:216, no speculative first word  throughput: a release burst slower than one eg_sof every
                                               4.0 core cycles fails the run (the mutant gives 8.00)
-mlfr_reorder.v:1239, the repair of a queued   open_join (also run inside reorder): eight rounds of five
+mlfr_reorder.v:1251, the repair of a queued   open_join (also run inside reorder): eight rounds of five
 open reference stuck at 0, and inverted in    dropped open frames fill the walk queue, and a three-cell
 control logic                                 fragment that completes a stored one is joined to an open
                                               fragment's head while a short fragment closes behind it,

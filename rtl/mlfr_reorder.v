@@ -591,7 +591,19 @@ module mlfr_reorder (
     end
 
     wire        op_commit = s4_valid;
-    wire        row_changed = (next_row != s4_row);
+    // The row changes exactly when one of these holds: a fragment in order or a timeout (the expected number
+    // moves), a store into an idle row (its time stamp is set), the first drop (its flag is set), or a fix of an
+    // open tail or release reference. Taken from the operation's outcome rather than by comparing next_row with
+    // s4_row, since the comparison through the row's multiplexers set the block's worst setup path (run r22:
+    // s4_stored to s5_dirty, -1.41 ns at the slow corner). The two forms are equal for every register state and
+    // input; the proof is scripts/prove_reorder_terms.ys.
+    wire        row_changed = in_order || timeout_fires || (event_store && !pending && (now != row_time))
+                              || (event_drop && !row_drop_pending) || (fix_valid && (s4_row[50] || s4_row[60]));
+    // stored_any follows next_stored != 0: a fragment in order shifts the mask down by one, a store sets a bit and
+    // a timeout skips to the first stored fragment, which stays set; otherwise the mask is unchanged. Taken from the
+    // operation rather than from next_stored (run r22: s4_stored to stored_any, -1.21 ns at the slow corner);
+    // proved equal in the same script.
+    wire        next_stored_any = in_order ? (s4_stored[31:1] != 31'd0) : (event_store || any_stored);
     wire        op_join_open_a = command_a_valid && (command_a_kind == KIND_JOIN) && command_a_open;
     wire        op_join_open_b = command_b_valid && (command_b_kind == KIND_JOIN) && command_b_open;
 
@@ -916,7 +928,7 @@ module mlfr_reorder (
                     resolved_tail[s4_bundle] <= close_tail;
                 end
                 long_frame[s4_bundle] <= (next_count >= 9'd56);
-                stored_any[s4_bundle] <= (next_stored != 32'd0);
+                stored_any[s4_bundle] <= next_stored_any;
             end
             if (close_record) begin
                 resolved[record_bundle] <= 1'b1;
@@ -1284,4 +1296,9 @@ module mlfr_reorder (
         end
     end
 
+`ifdef MLFR_REORDER_TERMS
+    // for the proof in scripts/prove_reorder_terms.ys only: each term against the comparison it stands for
+    (* keep *) wire terms_equal = (row_changed == (next_row != s4_row))
+                                  && (next_stored_any == (next_stored != 32'd0));
+`endif
 endmodule

@@ -3,7 +3,8 @@ SCAN_NETLIST ?= build/mlfr_core/final.v
 SCAN_CHAIN_REPORT ?= build/mlfr_core/reports/scan_chains.txt
 FOUR_STATE_NETLIST ?= $(SCAN_NETLIST)
 
-.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest four-state-gates four-state-gates-selftest
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest four-state-gates four-state-gates-selftest \
+	reorder-terms reorder-terms-selftest
 
 # shift through every chain of the core netlist, in test mode
 scan-shift:
@@ -26,3 +27,12 @@ four-state-gates:
 
 four-state-gates-selftest:
 	bash scripts/four_state/run.sh gates-selftest $(SIM_BUILD)/four_state_gates_selftest $(FOUR_STATE_NETLIST)
+
+# the reorder engine's row_changed and next_stored_any terms against the comparisons they stand for, for every
+# register state and input
+reorder-terms:
+	bash scripts/reorder_terms/run.sh check $(SIM_BUILD)/reorder_terms
+
+# copies with one term broken, which the proof must reject
+reorder-terms-selftest:
+	bash scripts/reorder_terms/run.sh selftest $(SIM_BUILD)/reorder_terms_selftest

@@ -140,19 +140,18 @@ Open (each failing sign-off check has a row in tb/pending):
 
 ## RTL freeze
 
-The block's RTL is frozen at commit f967128 (registered link lookup and reorder
-look-ahead). Nothing in `rtl/` but the chip's top (the spi_miso pad, c0f551a)
-has changed since; the runs r06 to r22 were
-all made on that RTL. The 20 worst setup paths of r16 and r18 were split into
-data delay and skew (record r19): none misses by logic depth on routed or
-estimated wires except the reorder engine's dirty flag by 0.16 ns on r16's
-placement estimate, so the RTL stays frozen; a restructured term for that
-flag, proved equal by Yosys, is held back until a routed run shows the path
-missing on its own. Run r22 shows it: with the detours repaired at global
-route, the worst slow setup paths (-1.41 ns routed, -0.49 ns after the ECO's
-estimate) are the dirty and stored_any terms from s4_stored, through about 25
-gates. The restructuring is therefore the next change to the RTL, with a new
-layout run; it is not made in this commit. Any change after freeze is an ECO
+The block's RTL was frozen at commit f967128 (registered link lookup and
+reorder look-ahead) for runs r06 to r22; the chip's top changed in c0f551a
+(the spi_miso pad). Run r22 showed the reorder engine's dirty and stored_any
+terms from s4_stored, through about 25 gates, as the worst slow setup paths
+(-1.41 ns routed, -0.49 ns in the ECO's estimate). The freeze therefore moved
+to the commit that takes both terms from the operation's outcome
+(rtl/mlfr_reorder.v, row_changed and next_stored_any; Narcissus-MLFR reorder
+engine, section Bypass). `make reorder-terms` proves each term equal to the
+comparison it replaces, for every register state and input, and its
+self-test sees the proof fail on two broken copies. The bench, coverage and
+mutants were run again at both levels on that RTL, beside run r23's
+synthesis from it (runs/runs.rst, record r23). Any later change is an ECO
 with its patch in `eco/`.
 
 ## Outline for the limits
