@@ -44,8 +44,8 @@ set_timing_derate -late -net_delay 1.05
 # pads at the ports
 
 set_driving_cell -lib_cell sg13g2_IOPadIn -pin p2c -from_pin pad [all_inputs]
-set_load 0.039 [get_ports {eg_clk eg_data[*] eg_valid eg_sof eg_eof eg_err irq_n scan_out[*]}]
-set_load 0.029 [get_ports {spi_miso spi_miso_en}]
+set_load 0.039 [get_ports {eg_clk eg_data[*] eg_valid eg_sof eg_eof eg_err spi_miso irq_n scan_out[*]}]
+set_load 0.029 [get_ports spi_miso_en]
 set_max_fanout 8 [current_design]
 
 source /opt/signoff/sdc.tcl
@@ -68,7 +68,7 @@ set_output_delay -clock clk_egress_fwd -min -1.65 $egress_outputs
 set spi [at_mean_arrival clk_spi]
 set_input_delay {*}$spi -max 18.69 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi -min -2.02 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$spi -max 26.28 [get_ports {spi_miso spi_miso_en}]
+set_output_delay {*}$spi -max 26.14 [get_ports {spi_miso spi_miso_en}]
 set_output_delay {*}$spi -min 0.0 [get_ports {spi_miso spi_miso_en}]
 
 # interrupt and scan outputs, levels that must reach their pins within one core cycle

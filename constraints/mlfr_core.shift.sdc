@@ -22,8 +22,8 @@ set_timing_derate -late -net_delay 1.05
 # pads at the ports
 
 set_driving_cell -lib_cell sg13g2_IOPadIn -pin p2c -from_pin pad [all_inputs]
-set_load 0.039 [get_ports {eg_clk eg_data[*] eg_valid eg_sof eg_eof eg_err irq_n scan_out[*]}]
-set_load 0.029 [get_ports {spi_miso spi_miso_en}]
+set_load 0.039 [get_ports {eg_clk eg_data[*] eg_valid eg_sof eg_eof eg_err spi_miso irq_n scan_out[*]}]
+set_load 0.029 [get_ports spi_miso_en]
 set_max_fanout 8 [current_design]
 
 source /opt/signoff/sdc.tcl

@@ -378,10 +378,10 @@ pad the electrical check passed at every corner and mode in a trial. The pad
 cannot release the line, so the interface manual (Narcissus-MLFR interface,
 section SPI) now states spi_miso as a point-to-point output driven at all
 times, 0 outside read data, and the chip uses sg13g2_IOPadOut16mA for it. The
-block keeps ``spi_miso_en``, which the chip leaves open. The block's output
-budget for spi_miso still counts the tri-state pad's slow-corner delay
-(4.44 ns against 4.31 ns for the push-pull pad at 10 pF), 0.13 ns tighter
-than needed.
+block keeps ``spi_miso_en``, which the chip leaves open. From run r23 on, the
+block's spi_miso pin stands on the push-pull pad's c2p, and its output budget
+and load follow that pad (26.14 ns and 0.039 pF, see mlfr_core implementation
+flow, section Port budgets).
 
 ====== ======== ====== ====== ==============================================
 Mode   Against  Max ns Min ns Ports

@@ -579,7 +579,7 @@ in_eof, in_err
 eg_data, eg_valid, eg_sof,  func    clk_egress_fwd at eg_clk  -1.65        7.92
 eg_eof, eg_err
 spi_mosi, spi_cs_n          func    clk_spi, mean             -2.02        18.69
-spi_miso, spi_miso_en       func    clk_spi, mean             0.0          26.28
+spi_miso, spi_miso_en       func    clk_spi, mean             0.0          26.14
 irq_n, scan_out             func    clk_core, mean            0.0          4.53
 test_mode, scan_en, scan_in func    clk_core, mean            0.13         2.83
 every input but clocks and  shift   clk_core, mean            7.98         10.69
@@ -593,8 +593,10 @@ minimum is 2 ns less 0.011 ns of pad difference and 2.0 ns of insertion,
 -0.011 ns. The SPI inputs take 0 ns as the board's minimum, since the
 requirements give only the 18 ns maximum. The SDC rounds every budget outwards
 to 10 ps. Inputs are driven by ``sg13g2_IOPadIn`` (its p2c pin), outputs load
-the pads' c2p pins: 0.039 pF for the 30 mA and 16 mA output pads, 0.029 pF
-for the tri-state pad of spi_miso and its enable spi_miso_en. The kit's
+the pads' c2p pins: 0.039 pF for the 30 mA and 16 mA output pads, spi_miso's
+included, and 0.029 pF, a tri-state pad's enable pin, for spi_miso_en, which
+the chip leaves open. The spi_miso budget counts the 16 mA push-pull pad that
+drives it (4.634 ns at the slow corner with the clock's input pad). The kit's
 fanout limit of 8 is set on the design.
 
 Crossings

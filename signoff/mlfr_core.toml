@@ -59,7 +59,7 @@ input_ns = [-2.02, 18.69]
 [[timing.port]]
 name = ["spi_miso", "spi_miso_en"]
 modes = ["func"]
-output_ns = [0.0, 26.28]
+output_ns = [0.0, 26.14]
 
 [[timing.port]]
 name = ["irq_n", "scan_out*"]
@@ -78,7 +78,7 @@ input_ns = [7.98, 10.69]
 output_ns = [0.0, 18.14]
 
 [[timing.port]]
-name = ["spi_miso", "spi_miso_en"]
+name = ["spi_miso_en"]
 driver = "sg13g2_IOPadIn"
 load_ff = 29.0
 

@@ -82,11 +82,9 @@ close $report
 if {$wrong_side > 0} {
   utl::error FLW 13 "$wrong_side block pins face away from their pads"
 }
-# a pin far off its pad needs a long jog, as on an outline that differs from CHIP_CORE_UM. A few tracks are routed
-# as a short jog: the block's spi_miso pin stands where the tri-state pad first planned for it has its c2p, 1.64 um
-# from the c2p of the push-pull pad that drives spi_miso now.
-if {$worst > 2.0} {
-  utl::error FLW 15 "a block pin lies [format %.3f $worst] um along the edge from its pad, more than 2 um"
+# a pin more than a routing track off its pad needs a jog, as on an outline that differs from CHIP_CORE_UM
+if {$worst > 0.48} {
+  utl::error FLW 15 "a block pin lies [format %.3f $worst] um along the edge from its pad, more than one routing track"
 }
 utl::info FLW 14 "block pins face their pads, worst offset along the edge [format %.3f $worst] um"
 

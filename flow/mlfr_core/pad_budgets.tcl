@@ -80,7 +80,8 @@ set fwd_setup [worst [lmap role {slow fast} {
 set fwd_hold [worst [lmap role {slow fast} {
     expr {$late * $out(rise,$role) - $early * min($out(rise,$role), $out(fall,$role))}}]]
 
-# outputs launched by a clock that enters through an input pad
+# outputs launched by a clock that enters through an input pad: spi_miso, irq_n and scan_out leave through the 16 mA
+# push-pull pad; the tri-state pad's figure is printed for comparison only
 set out_late [expr {$late * ($in(rise,slow) + max($slow(rise,slow), $slow(fall,slow)))}]
 set tri_late [expr {$late * ($in(rise,slow) + max($tri(rise,slow), $tri(fall,slow)))}]
 set pad_late [expr {$late * max($slow(rise,slow), $slow(fall,slow))}]
@@ -100,7 +101,7 @@ set budgets [list \
     egress_output_min [expr {-(1.0 + $fwd_hold)}] \
     spi_input_max [expr {18.0 + $skew_late}] \
     spi_input_min [expr {0.0 - $skew_early - $latency_fast}] \
-    spi_output_max [expr {18.0 + $tri_late + $latency_slow}] \
+    spi_output_max [expr {18.0 + $out_late + $latency_slow}] \
     spi_output_min 0.0 \
     test_input_max [expr {$tester + $skew_late}] \
     test_input_min [expr {$tester - $skew_early - $latency_fast}] \

@@ -30,8 +30,8 @@ set pin_positions {
     spi_cs_n    top    189.975
     spi_sclk    top    319.975
     spi_mosi    top    449.975
-    spi_miso    top    708.475
-    spi_miso_en top    711.525
+    spi_miso    top    710.000
+    spi_miso_en top    713.050
     irq_n       top    840.000
     test_mode   top    1099.975
     scan_en     top    1229.975

@@ -145,7 +145,7 @@ reorder look-ahead) for runs r06 to r22; the chip's top changed in c0f551a
 (the spi_miso pad). Run r22 showed the reorder engine's dirty and stored_any
 terms from s4_stored, through about 25 gates, as the worst slow setup paths
 (-1.41 ns routed, -0.49 ns in the ECO's estimate). The freeze therefore moved
-to the commit that takes both terms from the operation's outcome
+to b15deaf, which takes both terms from the operation's outcome
 (rtl/mlfr_reorder.v, row_changed and next_stored_any; Narcissus-MLFR reorder
 engine, section Bypass). `make reorder-terms` proves each term equal to the
 comparison it replaces, for every register state and input, and its
