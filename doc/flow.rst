@@ -459,12 +459,36 @@ and five ``clock_rib_*`` nets): sign-off found partial parasitics on them,
 as did the ECO's own extraction, while ``route.odb`` has none. No ECO session
 changed a trunk net, and the trunk nets' wires are the same in ``route.odb``
 and in the sessions' last database (``eco_hold.odb``), but different in
-``eco.odb`` (written out as DEF: clock_root_net, clock_spine_net and the rib
-nets rerouted, with fewer of their rule's tapers). So ``eco.tcl``'s detailed
-route, which reads no guide file, rerouted the trunk and left six of its nets
-open. Holding the trunk's wires through the ECO's route (as special nets, or
-with guides for every net) is the step that follows; r22's final stage took
-``route.odb``.
+``eco.odb``. So ``eco.tcl``'s detailed route rerouted the trunk and left six
+of its nets open; r22's final stage took ``route.odb``.
+
+Since then every detailed route on a routed block (the ECO's, its antenna
+rounds' and the SRAM-pin stage's, all through ``route_changed`` in
+``route_changed.tcl``) holds the trunk. The router neither rips up nor
+rewrites a net whose wire is encoded with the wire type FIXED, so before
+each route the wire of every clock net with the trunk's non-default rule is
+decoded and encoded again as FIXED, and after it as ROUTED; a held wire that
+comes out of the route changed, or a wire that does not encode back to the
+same opcode stream, stops the stage. The decoder's ``getRect`` has no Tcl
+binding, so a patch rectangle's four offsets are read from the wire's opcode
+stream. A net that an antenna round gives a diode is not held in that round.
+On r22's ``eco_hold.odb`` (ECO trials in build folders of their own, flow of
+this change):
+
+=========================== ============= ===================================
+Held                        Held nets     Detailed route of the ECO
+=========================== ============= ===================================
+every clock net             5172          all unchanged; 13 shorts, 10 of them
+                                          between held leaf nets' Metal2 and
+                                          pins of cells the sessions had moved
+trunk nets (the rule's)     17            all unchanged; 3 shorts, all of
+                                          net58117 as before, and 9 after the
+                                          two antenna rounds, all of net58117;
+                                          the trunk's wires stay those of
+                                          ``route.odb`` (3271 s)
+=========================== ============= ===================================
+
+The leaf nets are therefore left free; only the trunk is held.
 The final stage takes the ECO's database by default; ``CORE_ROUTED=route.odb``
 makes it take the detailed router's and ``CORE_ROUTED=eco_pins.odb`` the SRAM
 pin stage's. On r10's routed block (runs r14 and r15) the
