@@ -453,6 +453,9 @@ Metal4 jog onto the SRAM's Metal4 supply pins (three shorts), through the
 detailed route, both antenna rounds and the ECO's route. The stage routed that
 net clean in a trial on ``route.odb``, but on r22's ``eco.odb`` it stopped at the
 end of its route (DRT-0206) on trunk nets that ``eco.odb`` already had open.
+On the ECO database of the trial with the trunk held (below) it gave the pin
+one buffer and ended with 0 violations and no unrouted net (2171 s with its
+antenna round).
 
 In r22 the routed ECO's database left six trunk nets open (clock_spine_net
 and five ``clock_rib_*`` nets): sign-off found partial parasitics on them,

@@ -11,9 +11,10 @@ set_thread_count $eco_route_threads
 # shorts), in every iteration of the routed ECO and of its antenna rounds. Here each SRAM pin of a net that the
 # ECO's router left with violations gets a buffer of its own, placed outside the SRAM in front of the pin, so
 # that the pin's net is a short stub and the long net ends beside the SRAM; both nets are routed afresh.
-# Not yet seen to work: on r22's eco.odb both attempts stopped at the end of the detailed route (DRT-0206,
-# checkConnectivity) on trunk nets (clock_spine_net, clock_rib_1_w_net, clock_rib_3_e_net) that eco.odb had
-# already left open; a trial on route.odb, whose nets are whole, reached 0 violations before it was stopped.
+# On r22's first eco.odb both attempts stopped at the end of the detailed route (DRT-0206, checkConnectivity) on
+# trunk nets that the ECO's route had left open. On the ECO database of a trial with the trunk held (route_changed
+# in route_changed.tcl) the stage gave net58117's pin one buffer and routed with 0 violations and no unrouted
+# net, in 2171 s with its antenna round.
 read_views $core_macros slow
 read_checkpoint $build/eco.odb $design
 # the clock layers as in the ECO's sessions, for the incremental global route
