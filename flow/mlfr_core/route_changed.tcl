@@ -58,11 +58,11 @@ proc wire_steps {wire} {
     return $steps
 }
 
-# the same wire encoded again with every path of the given type (FIXED or ROUTED)
-proc set_wire_type {net type} {
-    set stream [wire_stream [$net getWire]]
-    set steps [wire_steps [$net getWire]]
-    odb::dbWire_destroy [$net getWire]
+# a net's wire written from encoder steps, every path with the given type (FIXED or ROUTED)
+proc encode_wire {net steps type} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
     for {set i 0} {$i < [llength $steps]} {incr i} {
@@ -89,8 +89,63 @@ proc set_wire_type {net type} {
     }
     $encoder end
     rename $encoder ""
+}
+
+# the same wire encoded again with every path of the given type
+proc set_wire_type {net type} {
+    set stream [wire_stream [$net getWire]]
+    encode_wire $net [wire_steps [$net getWire]] $type
     if {[wire_stream [$net getWire]] ne $stream} {
         flow_fail "route: the wire of [$net getName] changed when it was encoded as $type"
+    }
+}
+
+# the trunk nets' wires as encoder steps and streams, to be put back after a diode round
+proc save_trunk_wires {} {
+    global block
+    set saved {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set saved [$net getName] [list [wire_steps [$net getWire]] [wire_stream [$net getWire]]]
+        }
+    }
+    return $saved
+}
+
+# repair_antennas took the wire of a trunk net that it gave no diode in run r23's routed ECO (clock_rib_1_net),
+# and the router's new wire for it came out without pin connections in the extraction (a SPEF net with an empty
+# CONN section, which no reader takes). Each trunk wire that the diode step took or changed is put back as it was,
+# unless the net got a diode.
+proc restore_trunk_wires {saved diode_nets} {
+    global block
+    set restored {}
+    dict for {name wire} $saved {
+        if {$name in $diode_nets} {
+            continue
+        }
+        lassign $wire steps stream
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            flow_fail "route: trunk net $name is gone after the diode step"
+        }
+        if {[$net getWire] eq "NULL"} {
+            puts "route: the diode step took the wire of trunk net $name"
+        } elseif {[wire_stream [$net getWire]] ne $stream} {
+            puts "route: the diode step changed the wire of trunk net $name"
+        } else {
+            continue
+        }
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            flow_fail "route: the diode step took the non-default rule of trunk net $name"
+        }
+        encode_wire $net $steps ROUTED
+        if {[wire_stream [$net getWire]] ne $stream} {
+            flow_fail "route: the trunk wire of $name could not be put back as it was"
+        }
+        lappend restored $name
+    }
+    if {[llength $restored]} {
+        puts "route: [llength $restored] trunk wires put back after the diode step ($restored)"
     }
 }
 
@@ -201,10 +256,12 @@ proc antenna_rounds {rounds prefix arguments} {
         set stream [open $report]
         set diode_nets [regexp -all -inline -line {^Net: (\S+)} [read $stream]]
         close $stream
+        set trunk [save_trunk_wires]
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 1
         filler_placement $route_fill_cells
         global_connect
+        restore_trunk_wires $trunk [dict values $diode_nets]
         route_changed $arguments $reports/${prefix}_route_antennas_$round.log [dict values $diode_nets]
     }
     check_antennas -report_file $reports/${prefix}_antennas.txt
