@@ -50,6 +50,24 @@ for kind, box in shapes:
             edge = row in (top, bottom) or column in (left, right)
             image[row][column] = (20, 40, 90) if (edge and kind == "macro") else colours[kind]
 
+# clock wires: the tree below the taps thin in green, the trunk in orange, three pixels wide
+def draw_line(box, colour, width):
+    x0, y0 = pixel(box[0], box[1])
+    x1, y1 = pixel(box[2], box[3])
+    steps = max(abs(x1 - x0), abs(y1 - y0), 1)
+    for index in range(steps + 1):
+        x = x0 + (x1 - x0) * index // steps
+        y = y0 + (y1 - y0) * index // steps
+        for dy in range(-(width // 2), width // 2 + 1):
+            for dx in range(-(width // 2), width // 2 + 1):
+                if 0 <= y + dy < size and 0 <= x + dx < size:
+                    image[y + dy][x + dx] = colour
+
+for kind, colour, width in (("clock", (40, 150, 60), 1), ("trunk", (235, 130, 20), 3)):
+    for shape_kind, box in shapes:
+        if shape_kind == kind:
+            draw_line(box, colour, width)
+
 # die outline
 for index in range(size):
     for row, column in ((0, index), (size - 1, index), (index, 0), (index, size - 1)):
