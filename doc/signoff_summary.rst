@@ -6,12 +6,13 @@ padded chip mlfr_chip, by the ``signoff`` command with the configurations in
 signoff/, and by the project's own checks that ``make signoff`` runs beside
 it. Only SIGNOFF PASS at both levels signs the design off. Neither level has
 it yet. Every figure below names the run that made it (Runs). The block's RTL
-of every run since r05 is f967128; the chip's top changed in c0f551a
-(spi_miso on the push-pull pad). The latest block is r22's, judged by a whole
-sign-off run with ``--record``. The latest chip is r22's, built on r22's block
-and judged by a run of every check but mutants, power, ir, drc, lvs, levels
-and record; its mutants were judged on their own. The chip's last whole run
-is r21's, on r21's block.
+was f967128 up to run r22 and is b15deaf from r23 on (the reorder engine's
+dirty and stored_any terms restructured); the chip's top changed in c0f551a
+(spi_miso on the push-pull pad). The latest block is r23's, judged by a whole
+sign-off run with ``--record``. The latest chip is r23's, built on r23's block
+and judged by a run of every check but mutants, drc, lvs and record; the
+mutants of both levels were judged on b15deaf's RTL on their own. The chip's
+last whole run is r21's, on r21's block.
 
 Verdicts
 --------
@@ -19,6 +20,13 @@ Verdicts
 ========= ================================== ============== ========================================
 Level     Run                                Verdict        Open
 ========= ================================== ============== ========================================
+mlfr_core r23, whole run with ``--record``   SIGNOFF FAIL,  clocks failed (egress port skew, no row
+                                             24 passed      when the run began); routing and lvs
+                                                            failed only on r22's stale rows, since
+                                                            removed; slack and electrical open
+mlfr_chip r23, ``--only`` of every check     SIGNOFF        levels (the block is not signed off);
+          but mutants, drc, lvs and record,  PARTIAL,       drc, lvs and record not run on r23's
+          on r23's block                     26 passed      block
 mlfr_core r22, whole run with ``--record``   SIGNOFF FAIL,  routing and lvs failed (one shorted net);
                                              22 passed      antenna, crossings and clocks failed only
                                                             on stale pending rows, since removed;
@@ -52,57 +60,56 @@ figures of r10, since no whole chip run with ``--record`` has renewed them.
 Checks
 ------
 
-The sign-off command's checks at each level. The block's column is r22's
+The sign-off command's checks at each level. The block's column is r23's
 whole run. The chip's column gives the latest run that judged each check:
-r22 for the checks of its ``--only`` run, c0f551a for mutants, r21 for the
-rest. n/a is the command's own verdict where a check has nothing to judge,
+r23 for the checks of its ``--only`` run, b15deaf for mutants, r21 for drc
+and lvs. n/a is the command's own verdict where a check has nothing to judge,
 and "not run" marks a check that no run of the present chip has made.
 
 =========== ============ ============ ===================================================
 Check       mlfr_core    mlfr_chip    Figure or reason
-            r22
+            r23
 =========== ============ ============ ===================================================
-lock        pass         pass r22
-design      pass         pass r22
-bench       pass         pass r22     12 of 12 runs
-coverage    pass         pass r22     97.68% lines, 97.56% branches
-mutants     pass         pass         chip: 26 of 30 and 18 of 20 (c0f551a, the
-                         c0f551a      push-pull spi_miso)
-gatesim     pass         pass r22     24 of 24 at both levels
-size        pass         pass r22
-equiv       pass         pass r22
-rtl         pass         pass r22
-structure   pass         pass r22
-crossings   pass (row    pass r22     block: no chain ends on a synchronizer's first
-            stale)                    stage
-placement   pass         pass r22
-macros      pass         pass r22
-grid        pass         pass r22
-routing     fail         pass r22     block: three Metal4 shorts of net58117 (u_data_2's
-                                      A_DIN[48]) with the SRAM's supply pins
-antenna     pass (row    pass r22     block: none after two diode rounds
-            stale)
-power       pass         pass r21     block 84.44 mW (r22), chip 97.86 mW (r21)
-ir          pass         pass r21     block 0.248% on VDD (r22); chip 0.299% on VSS,
-                                      0.546% together (r21, ``make ir-em-chip``)
+lock        pass         pass r23
+design      pass         pass r23
+bench       pass         pass r23     12 of 12 runs
+coverage    pass         pass r23     97.68% lines, 97.56% branches
+mutants     pass         pass         on b15deaf's RTL at both levels, the documented
+                         b15deaf      survivors only
+gatesim     pass         pass r23     24 of 24 at both levels
+size        pass         pass r23
+equiv       pass         pass r23
+rtl         pass         pass r23
+structure   pass         pass r23
+crossings   pass         pass r23     block: no chain ends on a synchronizer's first
+                                      stage
+placement   pass         pass r23
+macros      pass         pass r23
+grid        pass         pass r23
+routing     pass (row    pass r23     block: 0 violations after the routed ECO (r22:
+            stale)                    three shorts of net58117)
+antenna     pass         pass r23     block: none after the ECO's two diode rounds
+power       pass         pass r23     block 84.66 mW, chip 98.08 mW (r23)
+ir          pass         pass r23     block and chip pass (r23); chip 0.300% on VSS,
+                                      0.450% together (r23, ``make ir-em-chip``)
 drc         pass         pass r21     chip: every deck, the extra rules too, with r21's
-                                      block a checked macro; not run on r22's block
-lvs         fail         pass r21     block: net58117 shorted to VDD (r22); chip: r21's
-                                      block a checked macro, not run on r22's
-corners     pass         pass r22
-parasitics  pass         pass r22
-slack       open         pass r22     section Timing; chip setup +2.511 ns, hold
-                                      +0.215 ns
-clocks      pass (row    pass r22     block: the egress clock pins at the slew limit now
-            stale)
-electrical  open         pass r22     block: 14 slew and 9 capacitance misses at slow;
+                                      block a checked macro; not run on r23's block
+lvs         pass (row    pass r21     block: clean (r23); chip: r21's block a checked
+            stale)                    macro, not run on r23's
+corners     pass         pass r23
+parasitics  pass         pass r23
+slack       open         pass r23     section Timing; chip setup +2.171 ns, hold
+                                      +0.297 ns
+clocks      fail         pass r23     block: clk_egress port skew 0.669 ns against
+                                      0.514 ns at slow
+electrical  open         pass r23     block: 6 slew and 8 capacitance misses at slow;
                                       chip: spi_miso within the push-pull pad's tables
-sdc         pass         pass r22
-constrained pass         pass r22
-exceptions  pass         pass r22
-levels      n/a          open r21     the block has not passed sign-off
-goals       pass         pass r22
-record      n/a          not run      block: 20 figures written, not compared (r22)
+sdc         pass         pass r23
+constrained pass         pass r23
+exceptions  pass         pass r23
+levels      n/a          open r23     the block has not passed sign-off
+goals       pass         pass r23
+record      n/a          not run      block: 20 figures written, not compared (r23)
 =========== ============ ============ ===================================================
 
 The project's own checks, run by ``make signoff`` or by their make targets:
@@ -110,26 +117,30 @@ The project's own checks, run by ``make signoff`` or by their make targets:
 ==================== ============================================ ======= =========
 Check                Result                                       Run     State
 ==================== ============================================ ======= =========
-scan-shift           chains of 7,951 and 7,950 flops, 7 reset     r22     pass
-                     control flops toggled
+scan-shift           chains of 7,951 and 7,950 flops, 7 reset     r23     pass
+                     control flops toggled; self-test rejects
+                     every bad netlist
 four-state           no control output unknown after reset,       c0f551a pass
                      spi_miso 0 while spi_cs_n is high (RTL);
-                     final.v inside the chip RTL at r13
-clock-report         insertion 3.077 ns slow, 1.668 ns fast; skew r22     fail
-                     0.711 ns slow, 0.518 ns fast (three designed
+                     r23's final.v inside the chip RTL            r23     pass
+reorder-terms        row_changed and next_stored_any equal to the b15deaf pass
+                     comparisons they replace, every state and
+                     input; self-test rejects two broken copies
+clock-report         insertion 3.348 ns slow, 1.695 ns fast; skew r23     fail
+                     1.019 ns slow, 0.588 ns fast (three designed
                      attempts: 0.680, 0.816, 0.711 ns slow)
-hold-share           533 hold cells (8,597 um2), 0.48% of cell    r22     pass
+hold-share           513 hold cells (8,344 um2), 0.46% of cell    r23     pass
                      area
-utilization          52.23% of the 2509.92 um core against the    r22     a figure
+utilization          52.26% of the 2509.92 um core against the    r23     a figure
                      planned 53%, in the frozen block outline of
                      2532.96 um (die 3292.96 um)
 ir-em                block drop 0.248% VDD, 0.104% VSS, Metal1 at r22     pass
                      16.1% of its current limit
-ir-em-chip           chip drop 0.139% on VDD, 0.299% on VSS, both r21     pass
-                     levels 0.546%; worst cut at 57.3%
-tm2-spacing          no TopMetal2 pair closer than TM2.bR allows  r13     pass
-flat-timing          func slow setup -0.824 ns (1659 endpoints);  r22     fail
-                     func and shift fast hold -0.183 ns (25);
+ir-em-chip           chip drop 0.139% on VDD, 0.300% on VSS, both r23     pass
+                     levels 0.450%
+tm2-spacing          no TopMetal2 pair closer than TM2.bR allows  r23     pass
+flat-timing          func slow setup -0.360 ns (18 endpoints);    r23     fail
+                     func and shift fast hold -0.018 ns (3);
                      shift slow met
 scan-data-proof      every scan_in load a scan data pin held off  r17     pass
                      by scan_en; selftest rejects 6 of 6 edits
@@ -139,25 +150,28 @@ Timing
 ------
 
 Setup and hold slack of the block in ns, worst over all endpoints, from the
-sign-off reports of r22 (final stage from ``route.odb``). Hold includes
-removal.
+sign-off reports of r23 (final stage from the routed ECO's ``eco.odb``).
+Hold includes removal.
 
 ===== ================= ================== ==================
 Mode  Corner            Setup              Hold
 ===== ================= ================== ==================
-func  slow_1p08V_125C   -1.406             -0.003
-func  typ_1p20V_25C     +2.503             -0.100
-func  fast_1p32V_m40C   +2.982             -0.215
-shift slow_1p08V_125C   +2.917             -0.002
-shift typ_1p20V_25C     +5.278             -0.100
-shift fast_1p32V_m40C   +6.525             -0.147
+func  slow_1p08V_125C   -0.781             +0.075
+func  typ_1p20V_25C     +2.619             +0.021
+func  fast_1p32V_m40C   +3.187             +0.002
+shift slow_1p08V_125C   +3.637             +0.075
+shift typ_1p20V_25C     +5.531             +0.021
+shift fast_1p32V_m40C   +6.587             +0.002
 ===== ================= ================== ==================
 
-In r22 the block's slow func setup misses at 3198 endpoints (TNS -1545 ns),
-worst from ``u_reorder.s4_stored`` into ``s5_dirty`` and ``stored_any``; the
-fast func figure is a removal from spi_cs_n into the SPI shift register's
-resets, and the hold paths are the scan paths from ``stored_mask`` into
-``end_mask``.
+In r23 the block's slow func setup misses at 117 endpoints (TNS -23.3 ns),
+worst from ``u_registers.timeout_index`` into the bundle counters' timeout
+fields. Hold and removal are met everywhere.
+
+In r22 (final stage from ``route.odb``) slow func setup missed by 1.406 ns at
+3198 endpoints (TNS -1545 ns), worst from ``u_reorder.s4_stored`` into
+``s5_dirty`` and ``stored_any``; hold missed by 0.147 ns and removal (spi_cs_n
+into the SPI shift register's resets) by 0.215 ns at fast.
 
 In r21 the block's slow func setup missed at 2523 endpoints (TNS -898 ns), worst
 from ``register_address[2]`` to the GATE pin of the link table's config

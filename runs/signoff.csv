@@ -27,16 +27,16 @@ mlfr_core,bench_fragment_interval_cycles,4
 mlfr_core,bench_latency_max_cycles,14.96
 mlfr_core,bench_loss_recovery_ns,20330
 mlfr_core,bench_run_timeout_cycles,2039.1
-mlfr_core,cell_area_um2,1.7979e+06
+mlfr_core,cell_area_um2,1.7994e+06
 mlfr_core,core_area_um2,6.2997e+06
 mlfr_core,die_area_um2,6.41589e+06
-mlfr_core,excepted_endpoints,26012
+mlfr_core,excepted_endpoints,25984
 mlfr_core,exceptions,17
-mlfr_core,hold_slack_ns,-0.215323
+mlfr_core,hold_slack_ns,0.001756
 mlfr_core,max_delays_ns,8.573
 mlfr_core,period_ns,8.573
-mlfr_core,power_mw,84.4351
-mlfr_core,setup_slack_ns,-1.40559
-mlfr_core,synth_cells,131292
-mlfr_core,timed_endpoints,91071
-mlfr_core,wire_length_um,6.82443e+06
+mlfr_core,power_mw,84.6606
+mlfr_core,setup_slack_ns,-0.780752
+mlfr_core,synth_cells,131298
+mlfr_core,timed_endpoints,91057
+mlfr_core,wire_length_um,6.86551e+06

@@ -12,76 +12,75 @@ SRAM macros. It is hardened as the block `mlfr_core` inside the padded chip
 
 ![mlfr_core after routing](runs/pictures/mlfr_core_route.png)
 
-The design is **not signed off**. This pass made the third attempt at the
-designed clock tree (the taps balanced again on global-route parasitics),
-gave the global-route repair the margins that r21's routed loss calls for,
-split the long egress leaf nets, took spi_miso onto the push-pull 16 mA pad
-(driven at all times, stated in the interface manual), and ran the block of
-run r22 through the routed ECO for the first time on the frozen outline. The
-ECO's database came out with six trunk clock nets open, so r22's final stage
-took the detailed router's database, as r21's did. That block has been judged
-by the whole `signoff run --record`: antenna, crossings and the clocks check
-now find nothing failing, and setup, hold and electrical stay open, as the
-table below says. The chip on it is described under Targets.
+The design is **not signed off**. This pass restructured the reorder
+engine's dirty and stored_any terms (r22's worst paths, proved equal to the
+comparisons they replace), moved the block's spi_miso pin onto the push-pull
+pad's c2p, and made the routed ECO hold the clock trunk through its detailed
+route, which r22's had rerouted and left open. Run r23 built the block from
+synthesis of that RTL, and its final stage took the routed ECO's database for
+the first time on the frozen outline. Hold, removal, antennas and routing are
+now clean at the block; setup at slow, four electrical pin groups and the
+egress port skew stay open, as the table below says.
 
 ## Targets
 
-Block figures are from run r22 in runs/runs.rst: the frozen RTL of f967128
-and the block flow of 668981a (the taps balanced again at global route, the
-span split, repair margins from r21), with `CORE_ROUTED=route.odb` because the
-routed ECO left six trunk clock nets open, judged by the whole
-`signoff run signoff/mlfr_core.toml --record` (SIGNOFF FAIL: antenna,
-crossings and clocks failed only on pending rows that had nothing left under
-them, removed after the run; lvs failed on one shorted net; slack and
-electrical open). Chip figures are from the chip flow of bf17815 on r22's
-block, judged by `signoff run signoff/mlfr_chip.toml --only` of every check
-but mutants, power, ir, drc, lvs, levels and record (see runs/runs.rst, record
-r22); its mutants were run on their own on c0f551a. The chip's last whole
-`--record` run is r21's, whose figures runs/signoff.csv still holds for the
-chip. Later commits change only documents.
+Block figures are from run r23 in runs/runs.rst: the RTL of b15deaf and the
+block flow of bffc311 (the trunk held through the routed ECO's detailed
+route, and its wires put back after the diode step), final stage from the
+routed ECO's database, judged by the whole
+`signoff run signoff/mlfr_core.toml --record` (SIGNOFF FAIL: slack and
+electrical open; clocks failed on the egress port skew, which had no pending
+row when the run began; routing and lvs failed only on r22's pending rows,
+which had nothing left under them and were removed after the run). Chip
+figures are from the chip flow of bffc311 on r23's block, judged by
+`signoff run signoff/mlfr_chip.toml --only` of every check but mutants, drc,
+lvs and record (SIGNOFF PARTIAL, 26 passed, levels open); the chip's mutants
+passed in a run of their own on b15deaf's RTL. The chip's DRC and LVS were
+not run on r23's block, and its last whole `--record` run is r21's.
+Later commits change only documents.
 
 | Target | Bar | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, both modes, all corners | slack >= 0 | block: -1.41 ns func slow, u_reorder.s4_stored into s5_dirty and stored_any (3198 endpoints, TNS -1545 ns), met at typical and fast and in shift (r21: -1.56 ns at the link table's config gates, now off the worst list); chip: +2.51 ns (r22 chip) | signoff slack | open at the block |
-| Hold, removal, both modes, all corners | slack >= 0 | block: hold -0.003 ns slow, -0.10 ns typical, -0.15 ns fast (stored_mask scan paths into end_mask); removal -0.22 ns at fast from spi_cs_n; chip: +0.21 ns (r22 chip) | signoff slack | open at the block |
-| Slew, capacitance, fanout | Liberty and SDC limits | block: 14 slew and 9 capacitance misses at slow, 2 capacitance misses at typical, no fanout miss (r21: 59 and 67); chip: passes at every corner and mode, spi_miso now on the push-pull pad (r22 chip; r21: 10.25 pF on the tri-state pad) | signoff electrical | open at the block |
-| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 3.08 ns at slow (flops 2.38 to 3.08 ns, SRAMs 2.37 to 2.57 ns, clk_egress 2.56 to 2.99 ns), 1.67 ns at fast | `make clock-report` on r22's final.odb with final.spef | met |
-| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | 0.711 ns slow, 0.518 ns fast (r22); best of the three designed attempts 0.680 ns slow (r20), r21 0.816 ns; r16's stock tree 1.72 ns | `make clock-report` | missed after three attempts (cause: limitations) |
-| Clock pins and port registers (sign-off clocks) | 150 ps slew at typical; port registers within 500 ps of the mean | all items pass (r22); the egress leaf nets split by span | signoff clocks | met |
-| Hold buffers | < 10% of cell area | 0.48% in the block (533 cells, 8,597 um2, r22) | `make hold-share` | met |
-| Static IR drop | 2% block, 1% chip, 3% together | block 0.248% VDD, 0.104% VSS (r22, `make ir-em`); chip: 0.139% VDD, 0.299% VSS, 0.546% together (r21's chip) | signoff ir, `make ir-em`, `make ir-em-chip` | met |
+| Setup, both modes, all corners | slack >= 0 | block: -0.78 ns func slow, u_registers.timeout_index into the bundle counters' timeout fields (117 endpoints, TNS -23.3 ns), met at typical (+2.62 ns) and fast (+3.19 ns) and in shift (r22: -1.41 ns, 3198 endpoints); chip: +2.17 ns (r23 chip) | signoff slack | open at the block |
+| Hold, removal, both modes, all corners | slack >= 0 | block: met at every corner and mode, worst +0.002 ns at fast (r22: hold -0.15 ns, removal -0.22 ns at fast); chip: +0.30 ns (r23 chip) | signoff slack | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | block: 6 slew and 8 capacitance misses at slow (worst u_data_4's A_ADDR[1] 0.77 ns against 0.595 ns; _163075_/Y 397 fF against 300 fF), 4 and 5 at typical, 4 and 1 at fast, no fanout miss (r22: 14 and 9 at slow); chip: passes at every corner and mode (r23 chip) | signoff electrical | open at the block |
+| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 3.35 ns at slow (flops 2.33 to 3.03 ns, SRAMs 2.34 to 2.45 ns, clk_egress 2.47 to 3.35 ns), 1.70 ns at fast (r23) | `make clock-report` on r23's final.odb with final.spef | met |
+| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | r23: 1.019 ns slow (flops alone 0.697 ns; clk_egress to 3.35 ns through its leaf tree's split buffers), 0.588 ns fast; the three designed attempts 0.680 ns (r20, best), 0.816 ns (r21), 0.711 ns (r22) slow | `make clock-report` | missed after three attempts (cause: limitations) |
+| Clock pins and port registers (sign-off clocks) | 150 ps slew at typical; port registers within 500 ps of the mean | r23: clk_egress port skew 0.67 ns against 0.51 ns at slow (eg_data[7] behind two split buffers), every other item passes (r22: all passed) | signoff clocks | open at the block |
+| Hold buffers | < 10% of cell area | 0.46% in the block (513 cells, 8,344 um2, r23) | `make hold-share` | met |
+| Static IR drop | 2% block, 1% chip, 3% together | block: signoff ir passes (r23; 0.248% VDD, 0.104% VSS with `make ir-em` on r22); chip: 0.139% VDD, 0.300% VSS, 0.450% together (r23 chip) | signoff ir, `make ir-em`, `make ir-em-chip` | met |
 | Grid within the DC current limits of the LEF | met | block: worst Metal1 at 16.1% of the limit (r22); chip: worst cut at 57.3% (TopVia2, r21's chip) | `make ir-em`, `make ir-em-chip`, signoff ir | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation (r17; not measured on the new die) | `make tm2-spacing` | met (earlier run) |
-| Core utilization | 53% | 52.23% of the frozen 2509.92 um core (cells 1,797,902 um2, macros 1,492,577 um2, r22) | `make utilization` | met |
-| Routing | no violation, no open | block: three Metal4 shorts of net58117 with the SRAM supply pins of u_data_2, no open (r22; r21 clean); chip: clean (r22 chip) | signoff routing | open at the block |
-| DRC | none | block: clean with the project's fill (r22); chip: clean with r21's block as a checked macro (r21), not run on r22's block | signoff drc | met at the block |
-| LVS | clean | block: one short, net58117 (u_data_2's A_DIN[48]) to VDD through the SRAM's Metal4 supply pins (r22; r21 clean); chip: clean on r21's block, not run on r22's | signoff lvs | open at the block |
-| Antennas | none | block: none (r22, two diode rounds); chip: clean (r22 chip) | signoff antenna | met |
-| Crossings | every crossing listed and of its scheme | block: passes, no chain ends on a synchronizer's first stage (r22); chip: passes (r22 chip) | signoff crossings | met |
-| Gate-level simulation | every run from three random starts and all ones | 24 of 24 at the block (r22); chip: 24 of 24 (r22 chip) | signoff gatesim | met |
-| Scan shift through every chain | every bit out, every reset-control flop toggled | pass on r22's final.v (chains of 7,951 and 7,950 flops) | `make scan-shift` | met |
-| Scan inputs in the functional mode | every load a scan data pin held off by scan_en | pass on r10's final netlists, selftest 6 of 6 edits rejected (not run on r22) | `make scan-data-proof` | met (earlier run) |
-| No control output unknown after reset (Icarus) | none | pass on the RTL with spi_miso driven to 0 while spi_cs_n is high (c0f551a); final.v inside the chip RTL (r13) | `make four-state`, `four-state-gates` | met |
-| Flat timing across the hierarchy | slack >= 0 | r22 with the chip of bf17815 and the flow's SPEFs: func slow setup -0.82 ns (1659 endpoints), hold met; func and shift fast hold -0.18 ns (25, the stored_mask scan paths); shift slow met (r21: -0.81 ns and -0.25 ns) | `make flat-timing` | open |
+| TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation (r23 chip) | `make tm2-spacing` | met |
+| Core utilization | 53% | 52.26% of the frozen 2509.92 um core (cells 1,799,397 um2, macros 1,492,577 um2, r23) | `make utilization` | met |
+| Routing | no violation, no open | block: clean, the detailed route and the routed ECO with 0 violations and 0 unrouted nets (r23; r22: three shorts of net58117); chip: clean (r23 chip) | signoff routing | met |
+| DRC | none | block: clean with the project's fill (r23); chip: clean with r21's block as a checked macro (r21), not run on r23's block | signoff drc | met at the block |
+| LVS | clean | block: clean (r23; r22: one short); chip: clean on r21's block, not run on r23's | signoff lvs | met at the block |
+| Antennas | none | block: none (r23, one diode round at the detailed route, two in the ECO); chip: clean (r23 chip) | signoff antenna | met |
+| Crossings | every crossing listed and of its scheme | block and chip: pass (r23) | signoff crossings | met |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 at the block and at the chip (r23) | signoff gatesim | met |
+| Scan shift through every chain | every bit out, every reset-control flop toggled | pass on r23's final.v (chains of 7,951 and 7,950 flops), selftest rejects every bad netlist | `make scan-shift` | met |
+| Scan inputs in the functional mode | every load a scan data pin held off by scan_en | pass on r10's final netlists, selftest 6 of 6 edits rejected (not run on r23) | `make scan-data-proof` | met (earlier run) |
+| No control output unknown after reset (Icarus) | none | pass on the RTL (c0f551a) and with r23's final.v inside the chip RTL, both self-tests rejecting their bad inputs | `make four-state`, `four-state-gates` | met |
+| Reorder terms equal to the comparisons they replace | proved for every state and input | proved (b15deaf); the self-test rejects two broken copies with counterexamples | `make reorder-terms` | met |
+| Flat timing across the hierarchy | slack >= 0 | r23 with its chip and the flow's SPEFs: func slow setup -0.36 ns (18 endpoints), func and shift fast hold -0.018 ns (3 endpoints, scan paths), shift slow met (r22: -0.82 ns and -0.18 ns) | `make flat-timing` | open |
 | Throughput, release burst | <= 4.0 cycles between eg_sof | 4.00, a failing check of the throughput run above it | bench throughput | met |
 | Release latency | 14 core cycles; 22 at the pins | 14.96 at the pins; RTL assertion holds in every run | bench latency | met |
-| Cells | about 31,000 planned | 61,947 logic cells, 131,292 after synthesis with buffers, 15,901 flops | signoff size | plan corrected |
+| Cells | about 31,000 planned | 58,942 logic cells without buffers and inverters, 131,298 after synthesis with buffers, 15,901 flops (r23) | signoff size | plan corrected |
 | Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.68% lines, 97.56% branches at both levels, no exclusion | make ci | met |
-| Mutants | 26 of 30 and 14 of 20 | block passes (r22); chip 26 of 30 and 18 of 20 with the push-pull spi_miso (c0f551a, `--only mutants`) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF FAIL (r22, --record: lvs failed on net58117; antenna, crossings and clocks failed on stale pending rows only, since removed; slack and electrical open); chip: SIGNOFF PARTIAL (r22 chip, --only of 24 checks, all passed; mutants passed on their own; drc, lvs, power, ir, levels and record not run on r22's block); last whole run r21: SIGNOFF FAIL on stale rows only, electrical and levels open | signoff run | open |
+| Mutants | 26 of 30 and 14 of 20 | block and chip pass on b15deaf's RTL (the documented survivors only) | signoff mutants | met |
+| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF FAIL (r23, --record: slack and electrical open, clocks failed on the egress port skew; routing and lvs failed only on r22's stale rows, since removed); chip: SIGNOFF PARTIAL (r23 chip, --only, 26 passed, levels open; drc, lvs, mutants and record not run on r23's block); last whole chip run r21 | signoff run | open |
 
 ## make signoff from a clean checkout
 
 Run r13 cloned 424724c and ran `make signoff` with an empty HOME: the build
 stages took 8,552 s and wrote the same block as r10, byte for byte, and the
 sign-off part took 2,946 s. The flow of this commit (frozen outline,
-designed clock tree, routed ECO as a default stage, the project's fill rules)
-has not been run from a clean checkout. Its block runs r20 to r22 were made
-stage by stage with make in build folders of their own, from the scan
-database of the same RTL, and r21's and r22's sign-off used
-`CORE_ROUTED=route.odb` (r21: the ECO stopped on DRT-1231; r22: the ECO's
-database has six trunk clock nets open).
+designed clock tree, routed ECO with the trunk held as the default stage, the
+project's fill rules) has not been run from a clean checkout. Its block run
+r23 was made stage by stage with make in a build folder of its own, from
+synthesis of b15deaf's RTL, and its final stage took the routed ECO's
+database, the default.
 
 ## What is closed and what is open
 
@@ -89,30 +88,32 @@ Closed:
 
 - The specification, interface manual, review table (R1 to R17) and the two
   Murphi models (`make model`).
-- The full RTL at LINKS = 48, frozen at f967128 (the block); the chip's top
-  (rtl/mlfr_chip.v) changed in c0f551a to drive spi_miso with the push-pull
-  16 mA pad, stated in the interface manual (section SPI) as a point-to-point
-  output driven at all times.
+- The full RTL at LINKS = 48, frozen at b15deaf, whose reorder terms are
+  proved equal to the comparisons they replace (`make reorder-terms`); the
+  chip's top (rtl/mlfr_chip.v) drives spi_miso with the push-pull 16 mA pad,
+  stated in the interface manual (section SPI) as a point-to-point output
+  driven at all times.
 - The testbench: twelve runs, all passing at both levels, 97.68% line and
-  97.56% branch coverage with no exclusion, in CI. The chip's mutant check
-  passes (26 of 30, 18 of 20 in control logic) with the push-pull spi_miso.
-- Constraints by mode at both levels, both levels' crossings listed and
-  passing (the block's again from r22), and scan_in's functional bound with
-  its structural proof.
+  97.56% branch coverage with no exclusion, in CI; mutants pass at both
+  levels on b15deaf's RTL.
+- Constraints by mode at both levels (spi_miso's budget and load now follow
+  its push-pull pad), both levels' crossings listed and passing, and
+  scan_in's functional bound with its structural proof.
 - The frozen outline: core 2509.92 um, block 2532.96 um, die 3292.96 um
   (the limits' die_area_um2 goals).
-- The designed clock tree (flow document, Clock tree), with the taps balanced
-  at the tree stage and again at global route (r22). After routing it meets
-  the 3.5 ns insertion limit at both corners and the 0.6 ns skew limit at
-  fast, and sign-off's clocks check passes (r22).
-- Block antennas (none in r22) and the block's DRC.
-- The chip's electrical check, the spi_miso load included, and every chip
-  check that was run on r22's block (24 of them).
+- The designed clock tree (flow document, Clock tree), held through the
+  routed ECO's detailed route; insertion within 3.5 ns at both corners and
+  skew within 0.6 ns at fast (r23).
+- Block hold and removal at every corner and mode, antennas, routing, LVS
+  and DRC (r23).
+- The chip's electrical, slack, clocks and every other check of its `--only`
+  run on r23's block.
 - The block flow from RTL to GDS with the routed ECO as the stage that the
-  final stage takes, and the project's fill rules, which leave TopMetal2 to
-  the chip.
+  final stage takes, the trunk held through every detailed route on a routed
+  block, and the project's fill rules, which leave TopMetal2 to the chip.
 - The chip flow on the new die, its fill of TopMetal2 over the block, the
-  supply points for the drop analysis.
+  supply points for the drop analysis; the block's spi_miso pin on its pad's
+  c2p, and the chip's pin check back to one routing track.
 - Hand-off notes (package and bond table, integration, test, sign-off
   summary, limitations, release note) and `make release`.
 - The project's own checks, each with a selftest that sees it fail on a bad
@@ -120,22 +121,22 @@ Closed:
 
 Open (each failing sign-off check has a row in tb/pending):
 
-- Block setup at slow: -1.41 ns in r22, now on the reorder engine's dirty
-  and stored_any terms from s4_stored (logic depth with single-drive gates on
-  routed nets, and clock skew); the restructured dirty term, proved equal by
-  Yosys, is the next RTL step. Hold and removal at fast (-0.15 and -0.22 ns),
-  14 slew and 9 capacitance misses at slow.
-- Block routing and LVS: one net (net58117, u_data_2's A_DIN[48]) shorted to
-  the SRAM's Metal4 supply pins in r22.
-- The routed ECO: r22's ran through and estimated -0.49 ns of slow setup,
-  but its detailed route rerouted the clock trunk (the sessions left it as
-  routed) and left six trunk nets open; the trunk's wires must be held
-  through that route.
+- Block setup at slow: -0.78 ns in r23 (117 endpoints), in the registers'
+  timeout counters, with weak drivers on routed nets and a net that an
+  antenna round lengthened; the ECO's sessions repair before its route, so a
+  sizing pass on the routed ECO database, with its own route, is next.
+- Block electrical: 6 slew and 8 capacitance misses at slow (SRAM address
+  inputs of u_data_4 and u_data_5, a few long nets, SRAM outputs just over
+  64 fF).
+- Block clocks: clk_egress port skew 0.67 ns against 0.51 ns at slow
+  (eg_data[7] behind the egress leaf tree's split buffers).
 - Clock skew at slow: 0.680 ns (r20), 0.816 ns (r21) and 0.711 ns (r22)
   against 0.6 ns, the target missed after three designed attempts (cause in
-  the limitations).
-- At the chip: DRC and LVS on r22's block, the level check (which needs the
-  block signed off), a whole `--record` run, and flat timing.
+  the limitations); r23 reads 1.019 ns with the egress group.
+- Flat timing: func slow setup -0.36 ns, fast hold -0.018 ns (r23).
+- At the chip: DRC and LVS on r23's block (the chip's LVS takes the block
+  only once the block is signed off), the level check, a whole `--record`
+  run.
 - `make signoff` from a clean checkout of the present flow, and release 1.0.
 
 ## RTL freeze
