@@ -134,8 +134,8 @@ hold-share           513 hold cells (8,344 um2), 0.46% of cell    r23     pass
 utilization          52.26% of the 2509.92 um core against the    r23     a figure
                      planned 53%, in the frozen block outline of
                      2532.96 um (die 3292.96 um)
-ir-em                block drop 0.248% VDD, 0.104% VSS, Metal1 at r22     pass
-                     16.1% of its current limit
+ir-em                block drop 0.151% VDD, 0.068% VSS, Metal1 at r23     pass
+                     17.4% of its current limit
 ir-em-chip           chip drop 0.139% on VDD, 0.300% on VSS, both r23     pass
                      levels 0.450%
 tm2-spacing          no TopMetal2 pair closer than TM2.bR allows  r23     pass

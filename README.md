@@ -48,8 +48,8 @@ Later commits change only documents.
 | Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | r23: 1.019 ns slow (flops alone 0.697 ns; clk_egress to 3.35 ns through its leaf tree's split buffers), 0.588 ns fast; the three designed attempts 0.680 ns (r20, best), 0.816 ns (r21), 0.711 ns (r22) slow | `make clock-report` | missed after three attempts (cause: limitations) |
 | Clock pins and port registers (sign-off clocks) | 150 ps slew at typical; port registers within 500 ps of the mean | r23: clk_egress port skew 0.67 ns against 0.51 ns at slow (eg_data[7] behind two split buffers), every other item passes (r22: all passed) | signoff clocks | open at the block |
 | Hold buffers | < 10% of cell area | 0.46% in the block (513 cells, 8,344 um2, r23) | `make hold-share` | met |
-| Static IR drop | 2% block, 1% chip, 3% together | block: signoff ir passes (r23; 0.248% VDD, 0.104% VSS with `make ir-em` on r22); chip: 0.139% VDD, 0.300% VSS, 0.450% together (r23 chip) | signoff ir, `make ir-em`, `make ir-em-chip` | met |
-| Grid within the DC current limits of the LEF | met | block: worst Metal1 at 16.1% of the limit (r22); chip: worst cut at 57.3% (TopVia2, r21's chip) | `make ir-em`, `make ir-em-chip`, signoff ir | met |
+| Static IR drop | 2% block, 1% chip, 3% together | block: 0.151% VDD, 0.068% VSS (r23, `make ir-em`; signoff ir passes); chip: 0.139% VDD, 0.300% VSS, 0.450% together (r23 chip) | signoff ir, `make ir-em`, `make ir-em-chip` | met |
+| Grid within the DC current limits of the LEF | met | block: worst Metal1 at 17.4% of the limit (r23); chip: worst cut at 57.3% (TopVia2, r21's chip) | `make ir-em`, `make ir-em-chip`, signoff ir | met |
 | TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation (r23 chip) | `make tm2-spacing` | met |
 | Core utilization | 53% | 52.26% of the frozen 2509.92 um core (cells 1,799,397 um2, macros 1,492,577 um2, r23) | `make utilization` | met |
 | Routing | no violation, no open | block: clean, the detailed route and the routed ECO with 0 violations and 0 unrouted nets (r23; r22: three shorts of net58117); chip: clean (r23 chip) | signoff routing | met |
