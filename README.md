@@ -210,4 +210,4 @@ Debian's `rumur` (`apt-get install rumur`).
 | `make pictures` | the layout pictures of the run records |
 | `make release` | the hand-off views of both levels into `build/release`, with a manifest; it refuses stale or missing inputs |
 
-On a clean clone of 5ddd488, `.ci/run` (`make ci`, empty HOME) passed in 611 s. Build output goes to `build/`, which is never committed.
+On a clean clone of 6de3e1e, `.ci/run` (`make ci`, empty HOME, with the reorder-terms proof and its self-test) passed in 578 s; the later commits change only documents. Build output goes to `build/`, which is never committed.
