@@ -100,14 +100,23 @@ proc set_wire_type {net type} {
     }
 }
 
-# the trunk nets' wires as encoder steps and streams, to be put back after a diode round
-proc save_trunk_wires {} {
+# the trunk nets that have wires: the clock nets with the trunk's non-default rule
+proc trunk_nets {} {
     global block
-    set saved {}
+    set nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-            dict set saved [$net getName] [list [wire_steps [$net getWire]] [wire_stream [$net getWire]]]
+            lappend nets $net
         }
+    }
+    return $nets
+}
+
+# the trunk nets' wires as encoder steps and streams, to be put back after a diode round
+proc save_trunk_wires {} {
+    set saved {}
+    foreach net [trunk_nets] {
+        dict set saved [$net getName] [list [wire_steps [$net getWire]] [wire_stream [$net getWire]]]
     }
     return $saved
 }
@@ -151,15 +160,16 @@ proc restore_trunk_wires {saved diode_nets} {
 
 # the trunk nets with wires, less the given nets, are held: returns each held net with its wire's stream
 proc hold_clock_wires {free} {
-    global block
     set held {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"
-            || [$net getName] in $free} {
+    foreach net [trunk_nets] {
+        if {[$net getName] in $free} {
             continue
         }
         dict set held [$net getName] [wire_stream [$net getWire]]
         set_wire_type $net FIXED
+    }
+    if {![dict size $held]} {
+        flow_fail "route: no trunk net to hold through the route"
     }
     return $held
 }
@@ -180,9 +190,6 @@ proc release_clock_wires {held log} {
     }
     if {[llength $moved]} {
         flow_fail "route: [llength $moved] held trunk nets came out of the route changed ([lrange $moved 0 9]), see $log"
-    }
-    if {![dict size $held]} {
-        flow_fail "route: no trunk net was held through the route"
     }
     puts "route: [dict size $held] trunk nets held through the route, unchanged"
 }
@@ -254,15 +261,15 @@ proc antenna_rounds {rounds prefix arguments} {
         set report $reports/${prefix}_antennas_$round.txt
         if {![check_antennas -report_file $report]} break
         set stream [open $report]
-        set diode_nets [regexp -all -inline -line {^Net: (\S+)} [read $stream]]
+        set diode_nets [lmap {line name} [regexp -all -inline -line {^Net: (\S+)} [read $stream]] {set name}]
         close $stream
         set trunk [save_trunk_wires]
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 1
         filler_placement $route_fill_cells
         global_connect
-        restore_trunk_wires $trunk [dict values $diode_nets]
-        route_changed $arguments $reports/${prefix}_route_antennas_$round.log [dict values $diode_nets]
+        restore_trunk_wires $trunk $diode_nets
+        route_changed $arguments $reports/${prefix}_route_antennas_$round.log $diode_nets
     }
     check_antennas -report_file $reports/${prefix}_antennas.txt
 }
