@@ -37,7 +37,7 @@ figures are from the chip flow of bffc311 on r23's block, judged by
 lvs and record (SIGNOFF PARTIAL, 26 passed, levels open); the chip's mutants
 passed in a run of their own on b15deaf's RTL. The chip's DRC and LVS were
 not run on r23's block, and its last whole `--record` run is r21's.
-Later commits change only documents.
+Later commits change only documents, except 386f6fc (a refactor of route_changed.tcl, named under Commands).
 
 | Target | Bar | Measured | Source | State |
 |---|---|---|---|---|
@@ -210,4 +210,4 @@ Debian's `rumur` (`apt-get install rumur`).
 | `make pictures` | the layout pictures of the run records |
 | `make release` | the hand-off views of both levels into `build/release`, with a manifest; it refuses stale or missing inputs |
 
-On a clean clone of 6de3e1e, `.ci/run` (`make ci`, empty HOME, with the reorder-terms proof and its self-test) passed in 578 s; the later commits change only documents. Build output goes to `build/`, which is never committed.
+On a clean clone of 386f6fc, `.ci/run` (`make ci`, empty HOME, with the reorder-terms proof and its self-test) passed in 618 s. 386f6fc refactors route_changed.tcl after run r23 (one trunk-net selection, the empty-hold check before the route), checked on r23's eco_hold.odb but not by a new ECO run. Build output goes to `build/`, which is never committed.
