@@ -170,14 +170,23 @@ if {$repair eq "setup"} {
     }
 
     # a delay cell goes in front of each pin that still misses hold (in the slow func session those that
-    # repair_timing gave up on, RSZ-0064), where setup keeps its margin with the cell's own delay on top
+    # repair_timing gave up on, RSZ-0064), where setup keeps its margin with the cell's own delay on top. A later
+    # round's sessions also give a cell to each pin under the corner's hold target, which flat timing needs at
+    # fast (r24: three scan paths met by 0.8 ps in the block read -0.019 ns flat); such a margin cell must leave
+    # more slow setup slack, since its new net has no wire until the block is routed again (a trial on r24's
+    # third round lost 0.048 ns of slow setup so)
+    set target [expr {$round eq "eco" ? 0.0 : [dict get $eco_hold_targets $role]}]
     set inserted 0
+    set margin_cells 0
     set skipped {}
-    for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+    for {set pass 0} {$pass < $eco_hold_rounds} {incr pass} {
         # path ends do not outlive the next timing query, so their pins are taken first
         set misses {}
-        foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-            dict set misses [get_full_name [get_property $end endpoint]] [get_property $end slack]
+        foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                         -slack_max $target] {
+            if {[get_property $end slack] < $target} {
+                dict set misses [get_full_name [get_property $end endpoint]] [get_property $end slack]
+            }
         }
         set count 0
         dict for {pin_name slack} $misses {
@@ -199,7 +208,8 @@ if {$repair eq "setup"} {
             set room [expr {[get_property [get_pins $pin_name] slack_max] - $reserve - $eco_hold_cell_delay}]
             if {$guarded} {
                 set slow [expr {[dict exists $slow_slack $pin_name] ? [dict get $slow_slack $pin_name] : $eco_slow_slack_listed}]
-                set room [expr {min($room, $slow - $eco_hold_slow_reserve - $eco_hold_cell_slow_delay)}]
+                set slow_reserve [expr {$slack < 0.0 ? $eco_hold_slow_reserve : $eco_hold_margin_slow_reserve}]
+                set room [expr {min($room, $slow - $slow_reserve - $eco_hold_cell_slow_delay)}]
             }
             if {$room < 0} {
                 dict set skipped $pin_name $slack
@@ -210,12 +220,16 @@ if {$repair eq "setup"} {
             }
             incr inserted
             incr count
+            if {$slack >= 0.0} {
+                incr margin_cells
+            }
             insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin_name] \
                 -buffer_name eco_delay_${role}_${mode}_$inserted -net_name eco_delay_${role}_${mode}_net_$inserted
         }
         if {!$count} break
     }
-    puts $stream "delay cells $inserted, endpoints left for want of setup slack [dict size $skipped]"
+    puts $stream [format "hold target %.3f ns, delay cells %d, of them %d on pins that met hold, endpoints left for want of setup slack %d" \
+        $target $inserted $margin_cells [dict size $skipped]]
     dict for {pin slack} $skipped {
         puts $stream [format "  %s hold %.3f" $pin $slack]
     }

@@ -17,6 +17,10 @@ set eco_slow_slack eco_hold_slow_func.slack
 set eco_slow_slack_listed 3.0
 set eco_hold_slow_reserve 0.05
 set eco_hold_cell_slow_delay 0.85
+# a later round's hold target at each corner, and the slow setup slack that a cell on a pin that already meets hold
+# must leave: the sign-off tool's guide (closing, ihp-sg13g2 at size) found that a hold margin of 0.03 ns left no miss
+set eco_hold_targets {fast 0.03 slow 0.0}
+set eco_hold_margin_slow_reserve 0.15
 # the ECO's detailed route runs beside other work, at a count of its own
 set eco_route_threads 8
 # the buffer in front of an SRAM pin whose net the routed ECO left with violations, and its distance from the edge
