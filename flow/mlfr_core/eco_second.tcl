@@ -52,6 +52,26 @@ proc buffer_loads {cell loads name x y} {
     return $buffer
 }
 
+# repair_antennas names its next diode ANTENNA_ with the count of antenna cells plus one, and stops on a name
+# that is taken (run r25's second round: a segmentation fault in its diode placement, with 480 diodes numbered up
+# to 481 after one was removed). The diode with the highest number therefore takes the name of a removed one.
+proc close_diode_gap {freed stream} {
+    if {![regexp {^ANTENNA_(\d+)$} $freed -> freed_index]} return
+    set last ""
+    set last_index 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::eco_diode_cell && [regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]
+            && $index > $last_index} {
+            set last $inst
+            set last_index $index
+        }
+    }
+    if {$last_index > $freed_index} {
+        puts $stream "electrical: antenna diode ANTENNA_$last_index is renamed $freed"
+        $last rename $freed
+    }
+}
+
 # the signal load pins of a net by name, antenna diodes aside
 proc load_pins {net} {
     set loads {}
@@ -329,8 +349,10 @@ proc electrical_buffers {stream} {
             }
         }
         foreach diode $diodes {
-            puts $stream "electrical: $net_name loses its antenna diode [$diode getName]"
+            set freed [$diode getName]
+            puts $stream "electrical: $net_name loses its antenna diode $freed"
             odb::dbInst_destroy $diode
+            close_diode_gap $freed $stream
         }
         set plan {}
         if {[[$driver_inst getMaster] isBlock]} {
