@@ -70,7 +70,7 @@ R13  medium   Halos of 40 um left no rows in the channels  Halos of about 10 um 
 R14  medium   eg_clk from the falling edge of clk carried  eg_clk is forwarded from a register on       sign-off timing of the     func passed at every corner (r10);
               the pad's rise and fall difference.          clk_core in phase with the data launch.      egress outputs             shift missed eg_clk hold by up to
                                                                                                                                    0.21 ns (r10); met in func and
-                                                                                                                                   shift at every corner (r21, r23, r24)
+                                                                                                                                   shift at every corner (r21, r23 to r25)
 R15  low      SRAM clock pins carry no Liberty latency and SRAM clock pins are balanced as sinks and    clock report per sink      SRAM pins within the flops' spread;
               the SRAM hold times call for many delay      may be pulled early within the skew budget.  group, hold-cell area      not pulled early; hold cells
               cells.                                                                                                               0.80% of cell area (r10); each
@@ -81,7 +81,7 @@ R15  low      SRAM clock pins carry no Liberty latency and SRAM clock pins are b
                                                                                                                                    cells 0.47% (r21); SRAMs 2.34
                                                                                                                                    to 2.45 ns against flops 2.33
                                                                                                                                    to 3.03 ns, hold cells 0.46%
-                                                                                                                                   (r23, and the same in r24)
+                                                                                                                                   (r23, r24; 0.48% in r25)
 R16  low      Counters in the bundle-state SRAM used all   Counters are flops and validity lives in     bench workload (with the   passed
               its spare slots.                             the stored mask.                             scan running)
 R17  medium   Found by the bench, not by a review: the     The interface manual gives the fifth edge,   bench reset_steps (clear   failed at f2f7125 against the

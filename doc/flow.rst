@@ -538,9 +538,21 @@ stage takes ``eco3.odb``. A round's first session, ``second``
 * sizing and pin swaps for setup with a margin of 0.1 ns, the hold cells
   untouched.
 
+A removed diode's name goes to the diode with the highest number, since
+``repair_antennas`` names its next diode ``ANTENNA_`` with the count of
+antenna cells plus one: in the first try of r25 the second round removed
+``ANTENNA_274``, the antenna round's first new diode took the name
+``ANTENNA_481``, which was in use, and the route stopped with a
+segmentation fault in the diode placement.
+
 Hold at each corner and mode follows as in the first round, reading the same
-files, and the fast sessions now also write the hold slack of every pin under
-1 ns. The round's last session sizes again and then gives useful skew: a
+files, with a target of 0.03 ns at fast (``eco_hold_targets``): a pin under
+it gets a delay cell even where it meets hold, provided its slow func setup
+slack keeps 0.15 ns on top of the cell's slow delay
+(``eco_hold_margin_slow_reserve``, against 0.05 ns for a pin that misses),
+since the cell's new net has no wire until the block is routed again. The
+first round keeps a target of 0. The fast sessions also write the hold slack
+of every pin under 1 ns. The round's last session sizes again and then gives useful skew: a
 register whose D input keeps less than 0.15 ns of setup gets one to four
 ``sg13g2_buf_2`` in front of its clock pin (one chain for the registers of one
 leaf net), as many as its need asks at 0.15 ns a buffer, while the paths that
@@ -568,11 +580,28 @@ third, diodes removed, skew on 19 nets  +0.048 ns    +0.034 ns      none; sign-o
 The midpoints of the first try lay inside the SRAM column, and legalisation
 took those buffers to a channel beside their loads, so that the drivers drove
 the whole wire again. Fast hold read +0.001 ns after the second and third
-rounds, and sign-off reads +0.0008 ns: the hold sessions give a delay cell
-only to a pin whose slack is negative, which leaves no margin for the chip's
-flat timing (-0.019 ns at fast on the same scan paths). Both later rounds
-name their buffers from 0 under the same prefixes, and insert_buffer numbers
-them apart.
+rounds of r24, and sign-off +0.0008 ns: its hold sessions gave a delay cell
+only to a pin whose slack was negative, which left no margin for the chip's
+flat timing (-0.019 ns at fast on the same scan paths). A trial fourth round
+on r24's ``eco3.odb`` with the 0.03 ns target and the 0.05 ns slow reserve
+met fast hold (+0.027 ns) but lost slow setup to -0.001 ns through one of its
+cells, which led to the 0.15 ns reserve.
+
+Run r25 made the second and third rounds again on r23's ``eco.odb`` with the
+target, the reserve and the diode names (same extraction as above):
+
+======================================= ============ ============== =================================
+Round (r25)                             Estimate     Routed         Fast hold, routed
+======================================= ============ ============== =================================
+second: 9 delay cells at fast func and  +0.081 ns    -0.072 ns      func +0.027 ns (shift not
+5 at fast shift, on pins that met hold;              (2 endpoints)  reported); 1 capacitance miss at
+skew on 78 leaf nets                                                slow
+third: 1 buffer, 1 delay cell, skew on  +0.048 ns    +0.052 ns      func and shift +0.031 ns; no
+27 nets                                                             electrical miss
+======================================= ============ ============== =================================
+
+Both later rounds name their buffers from 0 under the same prefixes, and
+insert_buffer numbers them apart.
 
 Final database and GDS
 ----------------------

@@ -14,33 +14,36 @@ Status
 ------
 
 Release 1.0 is not yet handed off. Both levels pass their sign-off in run
-r24: the block by a whole run with ``--record`` (SIGNOFF PASS, 29 passed),
-and the chip, built on r24's block, by a whole run with ``--record``
-(SIGNOFF PASS, 30 passed, DRC and LVS with the block as a checked macro).
-The RTL is b15deaf. r24 was made stage by stage in r23's build folder; the
-release run, which builds both levels from one clean checkout with
-``make signoff`` and signs them off, has not been made with the present
-flow. Its figures will replace those of the latest runs in the tables below.
+r25: the block by a whole run with ``--record`` (SIGNOFF PASS, 29 passed),
+and the chip, built on r25's block, by a whole run with ``--record``
+(SIGNOFF PASS, 30 passed, DRC and LVS with the block as a checked
+macro).
+The RTL is b15deaf. r25 was made stage by stage: r23's stages up to the
+routed ECO's first round, then the later rounds of ff05fd1. The release run,
+which builds both levels from one clean checkout with ``make signoff`` and
+signs them off, was started on ff05fd1 and has not finished (runs/runs.rst,
+record r25). Its figures will replace those of the latest runs in the tables
+below.
 
 ========= ============ ================================ ============================================
 Level     Latest run   Verdict                          Open
 ========= ============ ================================ ============================================
-mlfr_core r24          SIGNOFF PASS, 29 passed          none
-mlfr_chip r24          SIGNOFF PASS, 30 passed          none
+mlfr_core r25          SIGNOFF PASS, 29 passed          none
+mlfr_chip r25          SIGNOFF PASS, 30 passed          none
 ========= ============ ================================ ============================================
 
 ================================= ============================= ==============================
 Figure                            Latest run                    Release run
 ================================= ============================= ==============================
-block setup, func slow            +0.034 ns (r24)               not run yet
-block hold, worst corner          +0.0008 ns fast (r24)         not run yet
-chip setup, worst case            +2.173 ns (r24)               not run yet
-chip hold, worst case             +0.295 ns (r24)               not run yet
-flat setup, func slow; hold, fast +0.190 ns, -0.019 ns (r24)    not run yet
-clock insertion and skew, slow    3.026 ns, 0.695 ns (r24)      not run yet
-static IR drop, block and chip    0.151%, 0.300% (r24)          not run yet
-power, block and chip             84.81 mW, 98.23 mW (r24)      not run yet
-release latency at the pins       14.96 cycles (r24)            not run yet
+block setup, func slow            +0.052 ns (r25)               not finished
+block hold, worst corner          +0.031 ns fast (r25)          not finished
+chip setup, worst case            +2.151 ns (r25)               not finished
+chip hold, worst case             +0.305 ns (r25)               not finished
+flat setup, func slow; hold, fast +0.189 ns, +0.024 ns (r25)    not finished
+clock insertion and skew, slow    3.026 ns, 0.695 ns (r25)      not finished
+static IR drop, block and chip    0.151%, 0.300% (r25)          not finished
+power, block and chip             84.82 mW, 98.24 mW (r25)      not finished
+release latency at the pins       14.96 cycles (r25)            not finished
 ================================= ============================= ==============================
 
 The checks of each level, the timing per mode and corner and the known risks

@@ -5,14 +5,14 @@ Narcissus-MLFR is signed off at two levels, the block mlfr_core and the
 padded chip mlfr_chip, by the ``signoff`` command with the configurations in
 signoff/, and by the project's own checks that ``make signoff`` runs beside
 it. Only SIGNOFF PASS at both levels signs the design off, and both levels
-have it from run r24: the block by a whole run with ``--record``, and the
-chip, built on r24's block, by a whole run with ``--record`` that includes
+have it from run r25: the block by a whole run with ``--record``, and the
+chip, built on r25's block, by a whole run with ``--record`` that includes
 DRC and LVS with the block as a checked macro. Every figure below names the
 run that made it (Runs). The block's RTL was f967128 up to run r22 and is
 b15deaf from r23 on (the reorder engine's dirty and stored_any terms
 restructured); the chip's top changed in c0f551a (spi_miso on the push-pull
-pad). The release run (``make signoff`` from a clean checkout) has not been
-made with the present flow.
+pad). The release run (``make signoff`` from a clean checkout) of the present
+flow was started on ff05fd1 and has not finished (runs/runs.rst, record r25).
 
 Verdicts
 --------
@@ -20,6 +20,10 @@ Verdicts
 ========= ================================== ============== ========================================
 Level     Run                                Verdict        Open
 ========= ================================== ============== ========================================
+mlfr_core r25, whole run with ``--record``   SIGNOFF PASS,  none; hold at fast +0.031 ns
+                                             29 passed
+mlfr_chip r25, whole run with ``--record``,  SIGNOFF PASS,  none; DRC 4,214 s with the block as a
+          on r25's block                     30 passed      checked macro
 mlfr_core r24, whole run with ``--record``   SIGNOFF PASS,  none; a first run of the same database
                                              29 passed      failed only on the rows slack,
                                                             electrical and clocks, which had nothing
@@ -60,25 +64,24 @@ is new in r21 and had no pending row when the run was made. r20's chip trial
 covered placement, macros, grid, routing, antenna, ir, corners, parasitics,
 slack, clocks and electrical, and passed every one but electrical, which is
 the spi_miso pad load alone. The chip's mutant check passes in r21 at 26 of
-30 and 18 of 20, as in r24. runs/signoff.csv holds both levels' figures of
-r24.
+30 and 18 of 20, as in r24 and r25. runs/signoff.csv holds both levels'
+figures of r25.
 
 Checks
 ------
 
-The sign-off command's checks at each level, from the whole runs of r24.
+The sign-off command's checks at each level, from the whole runs of r25.
 n/a is the command's own verdict where a check has nothing to judge.
 
 =========== ============ ============ ===================================================
 Check       mlfr_core    mlfr_chip    Figure or reason
-            r24          r24
+            r25          r25
 =========== ============ ============ ===================================================
 lock        pass         pass
 design      pass         pass
 bench       pass         pass         12 of 12 runs
 coverage    pass         pass         97.68% lines, 97.56% branches
-mutants     pass         pass         block 29 of 30 (control 95%); chip 26 of 30 and
-                                      18 of 20; the documented survivors only
+mutants     pass         pass         block 29 of 30 (control 95%); chip 26 of 30 and 18 of 20; the documented survivors only
 gatesim     pass         pass         24 of 24 at both levels
 size        pass         pass         61,950 cells without buffers and ties (block)
 equiv       pass         pass
@@ -90,7 +93,7 @@ macros      pass         pass
 grid        pass         pass
 routing     pass         pass         block: 0 violations, 0 of 91,054 nets open
 antenna     pass         pass
-power       pass         pass         block 84.81 mW, chip 98.23 mW
+power       pass         pass         block 84.82 mW, chip 98.24 mW
 ir          pass         pass         block 0.151% VDD; chip 0.300% on VSS
 drc         pass         pass         block 590 rules; chip 863 rules and density, the
                                       block a checked macro
@@ -98,9 +101,9 @@ lvs         pass         pass         block 365,007 instances; chip with the blo
                                       checked macro
 corners     pass         pass
 parasitics  pass         pass
-slack       pass         pass         section Timing; chip setup +2.173 ns, hold
-                                      +0.295 ns
-clocks      pass         pass         block: clk_egress port skew 0.166 ns against
+slack       pass         pass         section Timing; chip setup +2.151 ns, hold
+                                      +0.305 ns
+clocks      pass         pass         block: clk_egress port skew 0.165 ns against
                                       0.514 ns, clock-pin slew 107 ps at typical
 electrical  pass         pass         no miss at either level
 sdc         pass         pass
@@ -116,32 +119,31 @@ The project's own checks, run by ``make signoff`` or by their make targets:
 ==================== ============================================ ======= =========
 Check                Result                                       Run     State
 ==================== ============================================ ======= =========
-scan-shift           chains of 7,951 and 7,950 flops, 7 reset     r24     pass
-                     control flops toggled; self-test rejects
-                     every bad netlist
+scan-shift           2 chains, 7 reset control flops toggled;     r25     pass
+                     self-test rejects every bad netlist
 four-state           no control output unknown after reset,       c0f551a pass
                      spi_miso 0 while spi_cs_n is high (RTL);
-                     r24's final.v inside the chip RTL            r24     pass
+                     r25's final.v inside the chip RTL            r25     pass
 reorder-terms        row_changed and next_stored_any equal to the b15deaf pass
                      comparisons they replace, every state and
                      input; self-test rejects two broken copies
-clock-report         insertion 3.026 ns slow, 1.428 ns fast; skew r24     fail
+clock-report         insertion 3.026 ns slow, 1.428 ns fast; skew r25     fail
                      0.695 ns slow, 0.321 ns fast (three designed
                      attempts: 0.680, 0.816, 0.711 ns slow)
-hold-share           513 hold cells (8,344 um2), 0.46% of cell    r24     pass
+hold-share           528 hold cells (8,589 um2), 0.48% of cell    r25     pass
                      area
-utilization          52.28% of the 2509.92 um core against the    r24     a figure
+utilization          52.29% of the 2509.92 um core against the    r25     a figure
                      planned 53%, in the frozen block outline of
                      2532.96 um (die 3292.96 um)
-ir-em                block drop 0.151% VDD, 0.068% VSS, Metal1 at r24     pass
-                     17.4% of its current limit
-ir-em-chip           chip drop 0.139% on VDD, 0.300% on VSS, both r24     pass
+ir-em                block drop 0.151% VDD, 0.068% VSS, Metal1 at r25     pass
+                     16.9% of its current limit
+ir-em-chip           chip drop 0.140% on VDD, 0.300% on VSS, both r25     pass
                      levels 0.451%; TopVia2 at 57.6%
-tm2-spacing          no TopMetal2 pair closer than TM2.bR allows  r24     pass
-flat-timing          func slow setup +0.190 ns, hold +0.076 ns;   r24     fail
-                     func and shift fast hold -0.019 ns (3 scan
-                     paths); shift slow met
-scan-data-proof      every scan_in load a passive cell, a buffer  r24     pass
+tm2-spacing          no TopMetal2 pair closer than TM2.bR allows  r25     pass
+flat-timing          func slow setup +0.189 ns, hold +0.088 ns;   r25     pass
+                     func and shift fast hold +0.024 ns; shift
+                     slow met (r24: -0.019 ns fast hold)
+scan-data-proof      every scan_in load a passive cell, a buffer  r25     pass
                      or a scan data pin held off by scan_en;
                      selftest rejects 6 of 6 edits
 ==================== ============================================ ======= =========
@@ -150,26 +152,30 @@ Timing
 ------
 
 Setup and hold slack of the block in ns, worst over all endpoints, from the
-sign-off reports of r24 (final stage from the routed ECO's third round,
+sign-off reports of r25 (final stage from the routed ECO's third round,
 ``eco3.odb``). Hold includes removal.
 
 ===== ================= ================== ==================
 Mode  Corner            Setup              Hold
 ===== ================= ================== ==================
-func  slow_1p08V_125C   +0.034             +0.078
-func  typ_1p20V_25C     +2.612             +0.022
-func  fast_1p32V_m40C   +3.185             +0.0008
-shift slow_1p08V_125C   +3.638             +0.078
-shift typ_1p20V_25C     +5.530             +0.022
-shift fast_1p32V_m40C   +6.587             +0.0008
+func  slow_1p08V_125C   +0.052             +0.113
+func  typ_1p20V_25C     +2.612             +0.074
+func  fast_1p32V_m40C   +3.185             +0.031
+shift slow_1p08V_125C   +3.638             +0.113
+shift typ_1p20V_25C     +5.531             +0.074
+shift fast_1p32V_m40C   +6.587             +0.031
 ===== ================= ================== ==================
 
-The worst setup path runs from ``u_reorder.s3_bundle[1]`` into
-``s4_end_first``; the worst hold paths are scan paths from
-``u_egress.queue_data`` into ``u_link_table.echo_value`` at fast, met by
-0.8 ps, which the chip's flat timing reads at -0.019 ns (known risk). The
-chip on r24's block meets every slack item, with setup +2.173 ns and hold
-+0.295 ns worst over all modes and corners.
+The worst setup path runs from ``u_packer.position[0]`` into
+``u_reorder.queue_count[3]``; the worst hold path at fast runs from
+``row_write_cell[8]`` into the descriptor SRAM's ``A_ADDR[8]``, met by
+0.031 ns. The chip on r25's block meets every slack item, with setup
++2.151 ns and hold +0.305 ns worst over all modes and corners.
+
+In r24 the block met setup by 0.034 ns (``u_reorder.s3_bundle[1]`` into
+``s4_end_first``) and hold at fast by 0.8 ps, on scan paths from
+``u_egress.queue_data`` into ``u_link_table.echo_value``, which the chip's
+flat timing read at -0.019 ns.
 
 In r23 the block's slow func setup missed by 0.781 ns at 117 endpoints (TNS
 -23.3 ns), worst from ``u_registers.timeout_index`` into the bundle counters'
@@ -206,9 +212,11 @@ func  fast_1p32V_m40C   not recorded             -0.114 (57 misses)
 shift fast_1p32V_m40C   not recorded             -0.114 (80 misses)
 ===== ================= ======================== ============================
 
-Flat timing of the chip with the block's netlist under it gave func slow
-setup -1.17 ns over 145 endpoints and hold -0.49 ns in r13 (r10's block). It
-has not been run on a later block.
+Flat timing of the chip with the block's netlist under it (``make
+flat-timing``) has no negative slack on r25: func slow setup +0.189 ns and
+hold +0.088 ns, fast hold +0.024 ns in func and shift. It read -0.019 ns of
+fast hold on r24, -0.36 ns of slow setup on r23, and -1.17 ns of setup and
+-0.49 ns of hold in r13 (r10's block).
 
 Known risks
 -----------
@@ -229,23 +237,25 @@ Clock tree across the column
     r20   2.114 to 2.794 ns 0.959 to 1.425 ns 0.680 ns   0.466 ns
     r21   2.328 to 3.144 ns 1.145 to 1.651 ns 0.816 ns   0.528 ns
     r24   2.330 to 3.026 ns 1.124 to 1.428 ns 0.695 ns   0.321 ns
+    r25   2.331 to 3.026 ns 1.124 to 1.428 ns 0.695 ns   0.321 ns
     ===== ================= ================= ========== ==========
 
-    The SRAMs of r24 lie at 2.335 to 2.448 ns at slow and 1.107 to 1.200 ns
+    The SRAMs of r25 (as in r24) lie at 2.335 to 2.448 ns at slow and 1.107 to 1.200 ns
     at fast. The taps are balanced on placement estimates, and the routed
     tree adds 0.35 ns on average and up to 0.7 ns on single detoured leaf
     nets (r21), which the balancing cannot see. Sign-off's clocks check
-    passes (r24); the project's skew target stays missed after three
+    passes (r25); the project's skew target stays missed after three
     attempts.
 
 SRAM-to-flop hold at the fast corner
-    Every hold path of r24's block meets at every corner and mode, the SRAM
-    outputs' too; the worst are scan paths between flops, by 0.8 ps at fast.
+    Every hold path of r25's block meets at every corner and mode, the SRAM
+    outputs' too; the worst at fast is a flop into the descriptor SRAM's
+    address, by 0.031 ns.
     No run reports the hold slack of the SRAM-to-flop paths by themselves.
     Met.
 
 Flop-to-SRAM setup at the slow corner
-    Every setup path of r24's block meets, and no SRAM input is over its
+    Every setup path of r25's block meets, and no SRAM input is over its
     slew limit: the address inputs of u_data_4 and u_data_5 that r23 left at
     up to 0.77 ns got buffers in front of their pins in the routed ECO's
     second round. Met.
@@ -254,16 +264,17 @@ One-cycle bundle update
     The update of a bundle's row with forwarding to a back-to-back fragment
     of the same bundle takes one cycle. Its function is held by the pipeline
     model (Reorder engine, section Models) and by the reorder engine's
-    assertions in every bench run, and gatesim passes on r24's block. Its
-    paths meet setup in r24: the worst path of the block, +0.034 ns at slow,
-    runs from ``u_reorder.s3_bundle`` into ``s4_end_first``. Met.
+    assertions in every bench run, and gatesim passes on r25's block. Its
+    paths meet setup in r25, where the block's worst path (+0.052 ns at slow)
+    runs from ``u_packer.position[0]`` into ``u_reorder.queue_count[3]``.
+    Met.
 
 14-cycle release latency
     A fragment that completes its frame reaches the egress output register
     within 14 core cycles of its header leaving the FIFO. The RTL assertion
     of that bound holds in every bench run, and the worst measured latency at
-    the pins is 14.96 cycles against the interface manual's 22 (r24). Met in
-    simulation, and at 116.64 MHz since the block meets setup (r24).
+    the pins is 14.96 cycles against the interface manual's 22 (r25). Met in
+    simulation, and at 116.64 MHz since the block meets setup (r25).
 
 The open rows of every level, with their figures and causes, are listed in
 the limitations document (Narcissus-MLFR limitations).

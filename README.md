@@ -12,83 +12,87 @@ SRAM macros. It is hardened as the block `mlfr_core` inside the padded chip
 
 ![mlfr_core after routing](runs/pictures/mlfr_core_route.png)
 
-Both levels pass their sign-off: **SIGNOFF PASS** for mlfr_core (run r24,
-whole run with `--record`, 29 passed) and for mlfr_chip on r24's block
+Both levels pass their sign-off: **SIGNOFF PASS** for mlfr_core (run r25,
+whole run with `--record`, 29 passed) and for mlfr_chip on r25's block
 (whole run with `--record`, 30 passed, DRC and LVS with the block as a
-checked macro). This pass added two later rounds to the routed ECO, each
-repairing the routed database with that database's own extracted wires:
-buffers at ports, on long nets in front of SRAM pins or beside weak drivers,
-sizing, a port register's clock pin moved to a nearer leaf net, and useful
-skew on early registers (record r24). The release run, `make signoff` from a
-clean checkout, has not been made with this flow, and the project's own
-checks still list the clock-skew target (missed after three attempts) and
-the chip's flat timing at the fast corner (-0.019 ns of hold) as open.
+checked macro). Run r25 made the routed ECO's later rounds again with a hold
+target of 0.03 ns at the fast corner, so that the chip's flat timing has no
+negative slack any more (fast hold +0.024 ns, record r25). The release run,
+`make signoff` from a clean checkout, is under way and not finished: a clean
+clone of ff05fd1 is building (section make signoff from a clean checkout).
+The project's clock report still misses the skew target at slow (missed
+after three attempts).
 
 ## Targets
 
-Block figures are from run r24 in runs/runs.rst: the RTL of b15deaf and the
-block flow up to the routed ECO's first round of bffc311 (run r23), then the
-ECO's second round with the flow of 4a3d6bb and its third with that of
-5a76d1f, final stage from the third round's database (the default), judged by
-the whole `signoff run signoff/mlfr_core.toml --record`: a first run found
-nothing failing under the rows slack, electrical and clocks, which were
-removed, and the second ended SIGNOFF PASS. Chip figures are from the chip
-flow of 5a76d1f on r24's block, judged by the whole
-`signoff run signoff/mlfr_chip.toml -j 4 --record` (SIGNOFF PASS, 3,459 s for
-its DRC). Later commits change only documents and records (tb/pending, runs/signoff.csv, the pictures), except 7d58ceb, a refactor of the routed ECO's session scripts checked on r24's eco2.odb: the third round's six session reports, hold files and nets list came out byte for byte as in r24; no new routed run was made with it.
+Block figures are from run r25 in runs/runs.rst: the RTL of b15deaf and the
+block flow up to the routed ECO's first round of bffc311 (r23's stages),
+then the ECO's second and third rounds with the flow of ff05fd1, final stage
+from the third round's database (the default), judged by the whole
+`signoff run signoff/mlfr_core.toml -j 8 --record` (SIGNOFF PASS). Chip
+figures are from the chip flow of ff05fd1 on r25's block, judged by the whole
+`signoff run signoff/mlfr_chip.toml -j 3 --record` (SIGNOFF PASS). Later
+commits change only documents and records (runs/signoff.csv, the pictures).
 
 | Target | Bar | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, both modes, all corners | slack >= 0 | block: +0.034 ns func slow (u_reorder.s3_bundle into s4_end_first), +2.61 ns typical, +3.54 ns fast, shift met (r24; r23: -0.78 ns, 117 endpoints); chip: +2.17 ns (r24 chip) | signoff slack | met |
-| Hold, removal, both modes, all corners | slack >= 0 | block: met at every corner and mode, hold +0.0008 ns at fast on scan paths into u_link_table.echo_value, removal +0.23 ns at fast (r24); chip: +0.30 ns (r24 chip) | signoff slack | met (block hold at fast by 0.8 ps) |
-| Slew, capacitance, fanout | Liberty and SDC limits | block: no miss at any corner or mode, a buffer or pad at every port (r24; r23: 6 slew and 8 capacitance misses at slow); chip: passes at every corner and mode (r24 chip) | signoff electrical | met |
-| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 3.03 ns at slow (flops 2.33 to 3.03 ns, SRAMs 2.34 to 2.45 ns, clk_egress 2.47 to 2.91 ns), 1.43 ns at fast (r24) | `make clock-report` on r24's final.odb with final.spef | met |
-| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | r24: 0.695 ns slow (the flops' spread; clk_egress now within it), 0.321 ns fast; the three designed attempts 0.680 ns (r20, best), 0.816 ns (r21), 0.711 ns (r22) slow | `make clock-report` | missed after three attempts (cause: limitations) |
-| Clock pins and port registers (sign-off clocks) | 150 ps slew at typical; port registers within 500 ps of the mean | r24: every item passes, clk_egress port skew 0.166 ns against 0.514 ns at slow (r23: 0.669 ns), clock-pin slew 107 ps at typical | signoff clocks | met |
-| Hold buffers | < 10% of cell area | 0.46% in the block (513 cells, 8,344 um2, r24) | `make hold-share`, `make hold-share-chip` | met |
-| Static IR drop | 2% block, 1% chip, 3% together | block: 0.151% VDD, 0.068% VSS (r24, `make ir-em`; signoff ir passes); chip: 0.139% VDD, 0.300% VSS, 0.451% together (r24 chip) | signoff ir, `make ir-em`, `make ir-em-chip` | met |
-| Grid within the DC current limits of the LEF | met | block: worst Metal1 at 17.4% of the limit (r24); chip: worst cut at 57.6% (TopVia2, r24 chip) | `make ir-em`, `make ir-em-chip`, signoff ir | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation (r24 chip) | `make tm2-spacing` | met |
-| Core utilization | 53% | 52.28% of the frozen 2509.92 um core (cells 1,801,195 um2, macros 1,492,577 um2, r24) | `make utilization` | met |
-| Routing | no violation, no open | block: clean, every routed ECO round with 0 violations and 0 unrouted nets (r24); chip: clean (r24 chip) | signoff routing | met |
-| DRC | none | block: clean with the project's fill (r24); chip: clean with r24's block as a checked macro, every deck and the extra rules (r24 chip) | signoff drc | met |
-| LVS | clean | block: clean (r24); chip: clean with r24's block as a checked macro (r24 chip) | signoff lvs | met |
-| Antennas | none | block: none (r24, diode rounds after every routed ECO round); chip: clean (r24 chip) | signoff antenna | met |
-| Crossings | every crossing listed and of its scheme | block and chip: pass (r24) | signoff crossings | met |
-| Gate-level simulation | every run from three random starts and all ones | 24 of 24 at the block and at the chip (r24) | signoff gatesim | met |
-| Scan shift through every chain | every bit out, every reset-control flop toggled | pass on r24's final.v (chains of 7,951 and 7,950 flops), selftest rejects every bad netlist | `make scan-shift` | met |
-| Scan inputs in the functional mode | every load a scan data pin held off by scan_en | pass on r24's final netlists (scan_in[1] now behind its port buffer), selftest 6 of 6 edits rejected | `make scan-data-proof` | met |
-| No control output unknown after reset (Icarus) | none | pass on the RTL (c0f551a) and with r24's final.v inside the chip RTL, both self-tests rejecting their bad inputs | `make four-state`, `four-state-gates` | met |
+| Setup, both modes, all corners | slack >= 0 | block: +0.052 ns func slow (u_packer.position[0] into u_reorder.queue_count[3]), +2.61 ns typical, +3.19 ns fast, shift met (r25; r24: +0.034 ns); chip: +2.151 ns (r25 chip) | signoff slack | met |
+| Hold, removal, both modes, all corners | slack >= 0 | block: met at every corner and mode, hold +0.031 ns at fast (row_write_cell[8] into the descriptor SRAM's address; r24: +0.0008 ns), removal +0.23 ns at fast (r25); chip: +0.305 ns (r25 chip) | signoff slack | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | block: no miss at any corner or mode, a buffer or pad at every port (r25); chip: passes at every corner and mode (r25 chip) | signoff electrical | met |
+| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 3.03 ns at slow (flops 2.33 to 3.03 ns, SRAMs 2.34 to 2.45 ns, clk_egress 2.47 to 2.91 ns), 1.43 ns at fast (r25) | `make clock-report` on r25's final.odb with final.spef | met |
+| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | r25: 0.695 ns slow (the flops' spread), 0.321 ns fast; the three designed attempts 0.680 ns (r20, best), 0.816 ns (r21), 0.711 ns (r22) slow | `make clock-report` | missed after three attempts (cause: limitations) |
+| Clock pins and port registers (sign-off clocks) | 150 ps slew at typical; port registers within 500 ps of the mean | r25: every item passes, clk_egress port skew 0.165 ns against 0.514 ns at slow, clock-pin slew 107 ps at typical | signoff clocks | met |
+| Hold buffers | < 10% of cell area | 0.48% in the block (528 cells, 8,589 um2, r25) | `make hold-share`, `make hold-share-chip` | met |
+| Static IR drop | 2% block, 1% chip, 3% together | block: 0.151% VDD, 0.068% VSS (r25, `make ir-em`; signoff ir passes); chip: 0.140% VDD, 0.300% VSS, 0.451% together (r25 chip) | signoff ir, `make ir-em`, `make ir-em-chip` | met |
+| Grid within the DC current limits of the LEF | met | block: worst Metal1 at 16.9% of the limit (r25); chip: worst cut at 57.6% (TopVia2, VSS) (r25 chip) | `make ir-em`, `make ir-em-chip`, signoff ir | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where one line is over 5 um wide and over 50 um side by side | no violation (r25 chip) | `make tm2-spacing` | met |
+| Core utilization | 53% | 52.29% of the frozen 2509.92 um core (cells 1,801,465 um2, macros 1,492,577 um2, r25) | `make utilization` | met |
+| Routing | no violation, no open | block: clean, every routed ECO round with 0 violations and 0 unrouted nets (r25); chip: clean (r25 chip) | signoff routing | met |
+| DRC | none | block: clean with the project's fill (r25); chip: clean with r25's block as a checked macro (r25 chip) | signoff drc | met |
+| LVS | clean | block: clean (r25); chip: clean with r25's block as a checked macro (r25 chip) | signoff lvs | met |
+| Antennas | none | block: none (r25, diode rounds after every routed ECO round); chip: clean (r25 chip) | signoff antenna | met |
+| Crossings | every crossing listed and of its scheme | block and chip: pass (r25) | signoff crossings | met |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 at the block and at the chip (r25) | signoff gatesim | met |
+| Scan shift through every chain | every bit out, every reset-control flop toggled | pass on r25's final.v, selftest rejects every bad netlist | `make scan-shift` | met |
+| Scan inputs in the functional mode | every load a scan data pin held off by scan_en | pass on r25's final netlists, selftest 6 of 6 edits rejected | `make scan-data-proof` | met |
+| No control output unknown after reset (Icarus) | none | pass on the RTL (c0f551a) and with r25's final.v inside the chip RTL, both self-tests rejecting their bad inputs | `make four-state`, `four-state-gates` | met |
 | Reorder terms equal to the comparisons they replace | proved for every state and input | proved (b15deaf); the self-test rejects two broken copies with counterexamples | `make reorder-terms` | met |
-| Flat timing across the hierarchy | slack >= 0 | r24 with its chip and the flow's SPEFs: func slow setup +0.190 ns and hold +0.076 ns, shift slow met; func and shift fast hold -0.019 ns (3 endpoints, the scan paths into u_link_table.echo_value that the block's sign-off reads at +0.0008 ns; r23: -0.36 ns setup) | `make flat-timing` | open |
+| Flat timing across the hierarchy | slack >= 0 | r25 with its chip and the flow's SPEFs: func slow setup +0.189 ns and hold +0.088 ns, func and shift fast hold +0.024 ns, shift slow met (r24: -0.019 ns fast hold on 3 scan paths) | `make flat-timing` | met |
 | Throughput, release burst | <= 4.0 cycles between eg_sof | 4.00, a failing check of the throughput run above it | bench throughput | met |
 | Release latency | 14 core cycles; 22 at the pins | 14.96 at the pins; RTL assertion holds in every run | bench latency | met |
-| Cells | about 31,000 planned | 58,942 logic cells without buffers and inverters, 131,298 after synthesis with buffers, 15,901 flops (r23's synthesis, which r24 kept) | signoff size | plan corrected |
+| Cells | about 31,000 planned | 58,942 logic cells without buffers and inverters, 131,298 after synthesis with buffers, 15,901 flops (r23's synthesis, which r24 and r25 kept) | signoff size | plan corrected |
 | Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.68% lines, 97.56% branches at both levels, no exclusion | make ci | met |
-| Mutants | 26 of 30 and 14 of 20 | block and chip pass (r24, the documented survivors only) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r24, whole run with --record, 29 passed); chip: SIGNOFF PASS (r24 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout not run | signoff run | met at both levels; release run open |
+| Mutants | 26 of 30 and 14 of 20 | block 29 of 30 and 19 of 20, chip 26 of 30 and 18 of 20 (r25, the documented survivors only) | signoff mutants | met |
+| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout under way, not finished | signoff run | met at both levels; release run open |
 
 ## make signoff from a clean checkout
 
 Run r13 cloned 424724c and ran `make signoff` with an empty HOME: the build
 stages took 8,552 s and wrote the same block as r10, byte for byte, and the
-sign-off part took 2,946 s. The flow of this commit (frozen outline,
-designed clock tree, the routed ECO's three rounds with the trunk held, the
-project's fill rules) has not been run from a clean checkout. Its block run
-r24 was made stage by stage with make in r23's build folder: r23's
-stages from synthesis of b15deaf's RTL to the routed ECO's first round, then
-the second and third rounds on r23's database; the final stage took the
-third round's database, the default. A clean run would make the second
-round with the diode removal of 5a76d1f, which r24's second round did not
-have.
+sign-off part took 2,946 s. The present flow (frozen outline, designed clock
+tree, the routed ECO's three rounds with the trunk held, the project's fill
+rules) has not finished a run from a clean checkout. Its block runs r24 and
+r25 were made stage by stage: r23's stages from synthesis of b15deaf's RTL to
+the routed ECO's first round, then the later rounds on r23's database, r25's
+with the flow of ff05fd1.
+
+The release run of ff05fd1 started at 02:52 UTC on 2026-12-27: a clean clone
+with an empty `build/` and an empty HOME, running the prerequisites of
+`make signoff` (`make core-gds core-views chip-gds`) first. It had not
+finished when these records were written (record r25 says how far it came).
+Its build alone is about four hours here (r24's stage times: global route
+1,889 s, detailed route 2,504 s, the routed ECO's three rounds about 1.9 h),
+and the sign-off part about 1.5 to 2 hours, so that the whole run is longer
+than one working session on this machine; the clone's `make signoff` is to go
+on from the stages it has finished, in the same clone.
 
 ## What is closed and what is open
 
 Closed:
 
-- Sign-off of both levels: SIGNOFF PASS for mlfr_core (r24) and for
-  mlfr_chip on r24's block, each by a whole run with `--record`, which
+- Sign-off of both levels: SIGNOFF PASS for mlfr_core (r25) and for
+  mlfr_chip on r25's block, each by a whole run with `--record`, which
   renewed runs/signoff.csv; tb/pending holds only the bench's two rows.
 - The specification, interface manual, review table (R1 to R17) and the two
   Murphi models (`make model`).
@@ -99,7 +103,7 @@ Closed:
   driven at all times.
 - The testbench: twelve runs, all passing at both levels, 97.68% line and
   97.56% branch coverage with no exclusion, in CI; mutants pass at both
-  levels (r24: 29 of 30 at the block, 26 of 30 and 18 of 20 at the chip).
+  levels (r25: 29 of 30 at the block, 26 of 30 and 18 of 20 at the chip).
 - Constraints by mode at both levels (spi_miso's budget and load follow its
   push-pull pad), both levels' crossings listed and passing, and scan_in's
   functional bound with its structural proof.
@@ -107,11 +111,13 @@ Closed:
   (the limits' die_area_um2 goals).
 - The designed clock tree (flow document, Clock tree), held through every
   routed ECO round's detailed route; insertion within 3.5 ns at both corners
-  and skew within 0.6 ns at fast (r24).
-- Block setup, hold and removal at every corner and mode, slew, capacitance
-  and fanout, the clocks check with the egress port skew, antennas, routing,
-  LVS and DRC (r24); the chip's every check, DRC and LVS with r24's block as
-  a checked macro.
+  and skew within 0.6 ns at fast (r25).
+- Block setup, hold and removal at every corner and mode, with 0.031 ns of
+  hold at fast, slew, capacitance and fanout, the clocks check with the
+  egress port skew, antennas, routing, LVS and DRC (r25); the chip's every
+  check, DRC and LVS with r25's block as a checked macro.
+- Flat timing of the chip with the block's netlist under it, both modes,
+  slow and fast: no negative slack (r25).
 - The block flow from RTL to GDS with the routed ECO's three rounds as the
   stages that the final stage takes, the trunk held through every detailed
   route on a routed block, and the project's fill rules, which leave
@@ -126,16 +132,14 @@ Closed:
 
 Open:
 
-- Clock skew at slow: 0.695 ns in r24 against 0.6 ns; the three designed
+- Clock skew at slow: 0.695 ns in r25 against 0.6 ns; the three designed
   attempts read 0.680 ns (r20, best), 0.816 ns (r21) and 0.711 ns (r22), so
   the target stands missed (cause in the limitations).
-- Flat timing at fast: -0.019 ns of hold on 3 scan paths into
-  u_link_table.echo_value, which the block's sign-off reads at +0.0008 ns;
-  the routed ECO's hold sessions give a cell only to a pin whose slack is
-  negative, and a margin there is the next step. Func slow setup is met
-  (+0.190 ns).
 - `make signoff` from a clean checkout of the present flow (the release
-  run), and release 1.0.
+  run): started on ff05fd1, not finished (section above), and release 1.0.
+- A parallel make (`make -j`) of the views stops at once, since
+  `final.spef` has no rule of its own; `make signoff` runs serially and is
+  not affected.
 
 ## RTL freeze
 
