@@ -21,8 +21,8 @@ macro).
 The RTL is b15deaf. r25 was made stage by stage: r23's stages up to the
 routed ECO's first round, then the later rounds of ff05fd1. The release run,
 which builds both levels from one clean checkout with ``make signoff`` and
-signs them off, was started on ff05fd1 and has not finished (runs/runs.rst,
-record r25). Its figures will replace those of the latest runs in the tables
+signs them off, was started on ff05fd1: its build is done, its sign-off part
+not yet run (runs/runs.rst, record r25). Its figures will replace those of the latest runs in the tables
 below.
 
 ========= ============ ================================ ============================================

@@ -12,7 +12,8 @@ run that made it (Runs). The block's RTL was f967128 up to run r22 and is
 b15deaf from r23 on (the reorder engine's dirty and stored_any terms
 restructured); the chip's top changed in c0f551a (spi_miso on the push-pull
 pad). The release run (``make signoff`` from a clean checkout) of the present
-flow was started on ff05fd1 and has not finished (runs/runs.rst, record r25).
+flow was started on ff05fd1: its build is done (17,416 s), its sign-off part
+not yet run (runs/runs.rst, record r25).
 
 Verdicts
 --------

@@ -18,8 +18,9 @@ whole run with `--record`, 29 passed) and for mlfr_chip on r25's block
 checked macro). Run r25 made the routed ECO's later rounds again with a hold
 target of 0.03 ns at the fast corner, so that the chip's flat timing has no
 negative slack any more (fast hold +0.024 ns, record r25). The release run,
-`make signoff` from a clean checkout, is under way and not finished: a clean
-clone of ff05fd1 is building (section make signoff from a clean checkout).
+`make signoff` from a clean checkout, is half done: a clean clone of ff05fd1
+built both levels in 17,416 s, and its sign-off part has not been run yet
+(section make signoff from a clean checkout).
 The project's clock report still misses the skew target at slow (missed
 after three attempts).
 
@@ -78,14 +79,13 @@ the routed ECO's first round, then the later rounds on r23's database, r25's
 with the flow of ff05fd1.
 
 The release run of ff05fd1 started at 02:52 UTC on 2026-12-27: a clean clone
-with an empty `build/` and an empty HOME, running the prerequisites of
-`make signoff` (`make core-gds core-views chip-gds`) first. It had not
-finished when these records were written (record r25 says how far it came).
-Its build alone is about four hours here (r24's stage times: global route
-1,889 s, detailed route 2,504 s, the routed ECO's three rounds about 1.9 h),
-and the sign-off part about 1.5 to 2 hours, so that the whole run is longer
-than one working session on this machine; the clone's `make signoff` is to go
-on from the stages it has finished, in the same clone.
+with an empty `build/` and an empty HOME ran the prerequisites of
+`make signoff` (`make core-gds core-views chip-gds`), which ended at 07:42 UTC
+after 17,416 s with exit 0, beside run r25's work (record r25). Its first
+round's `eco.odb` is byte for byte r23's. Its sign-off part, `make signoff
+SIGNOFF_ARGS=--record` in the same clone (which finds the build up to date)
+and then `signoff run --release` at both levels, has not been run: it takes
+about 1.5 to 2 hours and did not fit in this session.
 
 ## What is closed and what is open
 
@@ -136,7 +136,11 @@ Open:
   attempts read 0.680 ns (r20, best), 0.816 ns (r21) and 0.711 ns (r22), so
   the target stands missed (cause in the limitations).
 - `make signoff` from a clean checkout of the present flow (the release
-  run): started on ff05fd1, not finished (section above), and release 1.0.
+  run): the build of ff05fd1's clean clone is done, its sign-off part is not
+  (section above); release 1.0.
+- `electrical_buffers` orders an SRAM net's loads by their ITerm handles,
+  whose text is an address, so such buffers' names can change from run to
+  run (record r25).
 - A parallel make (`make -j`) of the views stops at once, since
   `final.spef` has no rule of its own; `make signoff` runs serially and is
   not affected.
@@ -213,4 +217,4 @@ Debian's `rumur` (`apt-get install rumur`).
 | `make pictures` | the layout pictures of the run records |
 | `make release` | the hand-off views of both levels into `build/release`, with a manifest; it refuses stale or missing inputs |
 
-On a clean clone of 6d97b19 with the change of 7d58ceb, `.ci/run` (`make ci`, empty HOME, with the reorder-terms proof and its self-test) passed in 733 s (6d97b19 alone: 716 s). Build output goes to `build/`, which is never committed.
+On a clean clone of ad5f0bf, `.ci/run` (`make ci`, empty HOME, with the reorder-terms proof and its self-test) passed in 864 s, beside the release build. Build output goes to `build/`, which is never committed.
