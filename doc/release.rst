@@ -21,9 +21,12 @@ macro).
 The RTL is b15deaf. r25 was made stage by stage: r23's stages up to the
 routed ECO's first round, then the later rounds of ff05fd1. The release run,
 which builds both levels from one clean checkout with ``make signoff`` and
-signs them off, was started on ff05fd1: its build is done, its sign-off part
-not yet run (runs/runs.rst, record r25). Its figures will replace those of the latest runs in the tables
-below.
+signs them off, is not finished. Its first build, of ff05fd1, was done but
+lost with the machine that held it before its sign-off part began (record
+r25); its second start, from a clean clone of 9e557be (ff05fd1's code), is
+under way on a slower machine and continues stage by stage in the same clone
+(runs/runs.rst, record r26). Its figures will replace those of the latest
+runs in the tables below.
 
 ========= ============ ================================ ============================================
 Level     Latest run   Verdict                          Open

@@ -12,8 +12,10 @@ run that made it (Runs). The block's RTL was f967128 up to run r22 and is
 b15deaf from r23 on (the reorder engine's dirty and stored_any terms
 restructured); the chip's top changed in c0f551a (spi_miso on the push-pull
 pad). The release run (``make signoff`` from a clean checkout) of the present
-flow was started on ff05fd1: its build is done (17,416 s), its sign-off part
-not yet run (runs/runs.rst, record r25).
+flow is not finished: its first build, of ff05fd1 (17,416 s), was lost with
+its machine before its sign-off part began (record r25), and its second
+start, from a clean clone of 9e557be (ff05fd1's code), is under way (runs/runs.rst,
+record r26).
 
 Verdicts
 --------

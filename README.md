@@ -18,9 +18,12 @@ whole run with `--record`, 29 passed) and for mlfr_chip on r25's block
 checked macro). Run r25 made the routed ECO's later rounds again with a hold
 target of 0.03 ns at the fast corner, so that the chip's flat timing has no
 negative slack any more (fast hold +0.024 ns, record r25). The release run,
-`make signoff` from a clean checkout, is half done: a clean clone of ff05fd1
-built both levels in 17,416 s, and its sign-off part has not been run yet
-(section make signoff from a clean checkout).
+`make signoff` from a clean checkout, is not finished: its first build (a
+clean clone of ff05fd1, 17,416 s, exit 0) was lost with the machine that held
+it before its sign-off part began, and a second clean clone, of 9e557be
+(ff05fd1's code), began again at 08:22 UTC on 2026-12-27 on a new machine
+that takes 1.7 to 2.2 times as long a stage (record r26, section make signoff
+from a clean checkout).
 The project's clock report still misses the skew target at slow (missed
 after three attempts).
 
@@ -65,7 +68,7 @@ commits change only documents and records (runs/signoff.csv, the pictures).
 | Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.68% lines, 97.56% branches at both levels, no exclusion | make ci | met |
 | Mutants | 26 of 30 and 14 of 20 | block 29 of 30 and 19 of 20, chip 26 of 30 and 18 of 20 (r25, the documented survivors only) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout: build done (17,416 s), sign-off part not run | signoff run | met at both levels; release run open |
+| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout: not finished, the second start's build was in the routed ECO's first round when these figures were landed (record r26) | signoff run | met at both levels; release run open |
 
 ## make signoff from a clean checkout
 
@@ -84,8 +87,23 @@ with an empty `build/` and an empty HOME ran the prerequisites of
 after 17,416 s with exit 0, beside run r25's work (record r25). Its first
 round's `eco.odb` is byte for byte r23's. Its sign-off part, `make signoff
 SIGNOFF_ARGS=--record` in the same clone (which finds the build up to date)
-and then `signoff run --release` at both levels, has not been run: it takes
-about 1.5 to 2 hours and did not fit in this session.
+and then `signoff run --release` at both levels, was never started: the
+machine that held the clone was replaced, and the build folder, which lies
+outside the checkout, went with it.
+
+The run began again at 08:22 UTC on 2026-12-27 on the new machine (15 cores,
+47 GB): a clean clone of 9e557be, whose code is ff05fd1's (the later commits
+change documents and records only), with an empty `build/` and an empty
+HOME, `make core-gds core-views chip-gds`. Its stages take 1.7 to 2.2 times
+as long as the first build's did there beside run r25's work (global route
+5,408 s against 2,450 s, detailed route 4,904 s against 2,938 s), so the whole
+run, build and sign-off, is longer than one working session on this
+machine. Make continues it in the same clone from the first missing target:
+each stage is a target of its own, and a stage that was stopped is made
+again from its start. Its sign-off part is then `make signoff
+SIGNOFF_ARGS="--record --release" SIGNOFF_CHIP_JOBS=3`, which applies the
+release bars in the same whole runs, and `make release`. Its stage times so
+far are in record r26.
 
 ## What is closed and what is open
 
@@ -136,8 +154,9 @@ Open:
   attempts read 0.680 ns (r20, best), 0.816 ns (r21) and 0.711 ns (r22), so
   the target stands missed (cause in the limitations).
 - `make signoff` from a clean checkout of the present flow (the release
-  run): the build of ff05fd1's clean clone is done, its sign-off part is not
-  (section above); release 1.0.
+  run): the first build was lost with its machine before its sign-off part;
+  the second start, from a clean clone of 9e557be, is not finished (section
+  above, record r26); release 1.0.
 - `electrical_buffers` orders an SRAM net's loads by their ITerm handles,
   whose text is an address, so such buffers' names can change from run to
   run (record r25).
@@ -217,4 +236,4 @@ Debian's `rumur` (`apt-get install rumur`).
 | `make pictures` | the layout pictures of the run records |
 | `make release` | the hand-off views of both levels into `build/release`, with a manifest; it refuses stale or missing inputs |
 
-On a clean clone of ad5f0bf, `.ci/run` (`make ci`, empty HOME, with the reorder-terms proof and its self-test) passed in 864 s, beside the release build. Build output goes to `build/`, which is never committed.
+On a clean clone of 9e557be on the new machine, `.ci/run` (`make ci`, empty HOME, with the reorder-terms proof and its self-test) passed in 1,466 s, beside the release run's placement (864 s for ad5f0bf on the former machine). Build output goes to `build/`, which is never committed.
