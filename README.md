@@ -68,7 +68,7 @@ commits change only documents and records (runs/signoff.csv, the pictures).
 | Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.68% lines, 97.56% branches at both levels, no exclusion | make ci | met |
 | Mutants | 26 of 30 and 14 of 20 | block 29 of 30 and 19 of 20, chip 26 of 30 and 18 of 20 (r25, the documented survivors only) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout: not finished, the second start's build was in the routed ECO's first round when these figures were landed (record r26) | signoff run | met at both levels; release run open |
+| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout: not finished, the second start's build had written the routed ECO's first-round sessions (`eco_hold.odb`) and was in that round's route (record r26) | signoff run | met at both levels; release run open |
 
 ## make signoff from a clean checkout
 
