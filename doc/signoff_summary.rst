@@ -14,8 +14,12 @@ restructured); the chip's top changed in c0f551a (spi_miso on the push-pull
 pad). The release run (``make signoff`` from a clean checkout) of the present
 flow is not finished: its first build, of ff05fd1 (17,416 s), was lost with
 its machine before its sign-off part began (record r25), and its second
-start, from a clean clone of 9e557be (ff05fd1's code), is under way (runs/runs.rst,
-record r26).
+start, from a clean clone of 9e557be (ff05fd1's code), built both levels
+again and is in its sign-off part (runs/runs.rst, record r26): there the
+block's ``signoff run signoff/mlfr_core.toml -j 14 --release`` ended SIGNOFF
+PASS with 29 passed, its figures within 2% of r25's record, and the chip's run, which
+had passed its checks through gate-level simulation, was not finished when
+these records were landed.
 
 Verdicts
 --------

@@ -20,10 +20,14 @@ target of 0.03 ns at the fast corner, so that the chip's flat timing has no
 negative slack any more (fast hold +0.024 ns, record r25). The release run,
 `make signoff` from a clean checkout, is not finished: its first build (a
 clean clone of ff05fd1, 17,416 s, exit 0) was lost with the machine that held
-it before its sign-off part began, and a second clean clone, of 9e557be
-(ff05fd1's code), began again at 08:22 UTC on 2026-12-27 on a new machine
-that takes 1.7 to 2.2 times as long a stage (record r26, section make signoff
-from a clean checkout).
+it, and a second clean clone, of 9e557be (ff05fd1's code), built both levels
+again on a new machine (exit 0, 17:53 UTC on 2026-12-27) with r25's block
+(the same `final.odb` md5 digits as r25's). In its sign-off part
+(`make signoff SIGNOFF_ARGS=--release`) the block's run ended **SIGNOFF
+PASS** with 29 passed at the release bars, its figures within 2% of r25's
+record; the chip's run and the project's checks after it had not finished
+when these records were landed (record r26, section make signoff from a
+clean checkout).
 The project's clock report still misses the skew target at slow (missed
 after three attempts).
 
@@ -68,7 +72,7 @@ commits change only documents and records (runs/signoff.csv, the pictures).
 | Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.68% lines, 97.56% branches at both levels, no exclusion | make ci | met |
 | Mutants | 26 of 30 and 14 of 20 | block 29 of 30 and 19 of 20, chip 26 of 30 and 18 of 20 (r25, the documented survivors only) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout: not finished, the second start's build had written the routed ECO's first-round sessions (`eco_hold.odb`) and was in that round's route (record r26) | signoff run | met at both levels; release run open |
+| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout (record r26): build done, block SIGNOFF PASS at the release bars (29 passed, within 2% of r25's record); chip's release run not finished, its checks through gate-level simulation passed (record r26) | signoff run | met at both levels; release run open |
 
 ## make signoff from a clean checkout
 
@@ -94,16 +98,36 @@ outside the checkout, went with it.
 The run began again at 08:22 UTC on 2026-12-27 on the new machine (15 cores,
 47 GB): a clean clone of 9e557be, whose code is ff05fd1's (the later commits
 change documents and records only), with an empty `build/` and an empty
-HOME, `make core-gds core-views chip-gds`. Its stages take 1.7 to 2.2 times
-as long as the first build's did there beside run r25's work (global route
-5,408 s against 2,450 s, detailed route 4,904 s against 2,938 s), so the whole
-run, build and sign-off, is longer than one working session on this
-machine. Make continues it in the same clone from the first missing target:
-each stage is a target of its own, and a stage that was stopped is made
-again from its start. Its sign-off part is then `make signoff
-SIGNOFF_ARGS="--record --release" SIGNOFF_CHIP_JOBS=3`, which applies the
-release bars in the same whole runs, and `make release`. Its stage times so
-far are in record r26.
+HOME, `make core-gds core-views chip-gds`. Its stages take 1.7 to 2.9 times
+as long as r23's did on the former machine, so the run spans more than one
+working session; make continues it in the same clone from the first missing
+target, and a stage that was stopped is made again from its start. Its
+build part ended at 17:53 UTC with exit 0 (the second start's 11,488 s;
+record r26). Its block's `final.odb` has the md5 digits that record r25
+gives for r25's, and its later rounds repeat r25's figures (third round 98
+nets, 0 violations).
+
+Its sign-off part was planned as `make signoff SIGNOFF_ARGS="--record
+--release"`; `signoff` refuses that pair (a release run holds its figures
+to runs/signoff.csv and cannot renew them), so it runs as `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_CHIP_JOBS=3`, begun at 18:08 UTC:
+
+- mlfr_core, `signoff run signoff/mlfr_core.toml -j 14 --release`:
+  **SIGNOFF PASS**, 29 passed, 2,550 s; the record check passes 22 of 22
+  items against r25's rows (setup +0.052 ns func slow, hold +0.031 ns fast,
+  84.82 mW). The lock check is not applicable there: the clone's folder has
+  no locked limits beside it. The DRC ran without the kit's extra rules (a
+  release of over 10,000 cells) and without density.
+- mlfr_chip, `signoff run signoff/mlfr_chip.toml -j 3 --release`: its checks through gate-level simulation had passed
+  (LVS 23 of 23, IR, power, slack, electrical, bench, coverage) and its DRC
+  density deck and mutants were running when these records were landed; no
+  verdict.
+- the project's checks after the two levels, then `make release`: not run
+  when these records were landed.
+
+The stop that lands these records ends the sign-off part. `make signoff`
+starts its loop again from the block at the next start, since its summary
+is written afresh by each call.
 
 ## What is closed and what is open
 
@@ -154,8 +178,9 @@ Open:
   attempts read 0.680 ns (r20, best), 0.816 ns (r21) and 0.711 ns (r22), so
   the target stands missed (cause in the limitations).
 - `make signoff` from a clean checkout of the present flow (the release
-  run): the first build was lost with its machine before its sign-off part;
-  the second start, from a clean clone of 9e557be, is not finished (section
+  run): the second start, from a clean clone of 9e557be, built both levels
+  and signed the block off at the release bars; the chip's release run, the
+  project's checks after it and `make release` are not finished (section
   above, record r26); release 1.0.
 - `electrical_buffers` orders an SRAM net's loads by their ITerm handles,
   whose text is an address, so such buffers' names can change from run to
