@@ -26,10 +26,10 @@ lost with the machine that held it before its sign-off part began (record
 r25). Its second start, from a clean clone of 9e557be (ff05fd1's code),
 built both levels on a slower machine, and the block's ``final.odb`` carries
 the md5 digits that record r25 gives for r25's. In its sign-off part,
-``make signoff SIGNOFF_ARGS=--release``, the block's run ended SIGNOFF PASS
-with 29 passed at the release bars, its figures within 2% of r25's record;
-the chip's run had passed its checks through gate-level simulation and
-was in its DRC density deck and mutants when these records were landed (runs/runs.rst, record r26). Its figures stand in the Release run
+``make signoff SIGNOFF_ARGS=--release``, both levels' runs ended SIGNOFF PASS
+at the release bars, the block with 29 passed and the chip with 30, their
+figures within 2% of r25's record; the project's checks after them and
+``make release`` had not finished when these records were landed (runs/runs.rst, record r26). Its figures stand in the Release run
 column below where that run has made them.
 
 ========= ============ ================================ ============================================
@@ -44,12 +44,12 @@ Figure                            Latest run                    Release run
 ================================= ============================= ==============================
 block setup, func slow            +0.052 ns (r25)               +0.052 ns (r26, block)
 block hold, worst corner          +0.031 ns fast (r25)          +0.031 ns fast (r26, block)
-chip setup, worst case            +2.151 ns (r25)               not finished
-chip hold, worst case             +0.305 ns (r25)               not finished
+chip setup, worst case            +2.151 ns (r25)               +2.151 ns (r26, chip)
+chip hold, worst case             +0.305 ns (r25)               +0.305 ns (r26, chip)
 flat setup, func slow; hold, fast +0.189 ns, +0.024 ns (r25)    not finished
 clock insertion and skew, slow    3.026 ns, 0.695 ns (r25)      not finished
-static IR drop, block and chip    0.151%, 0.300% (r25)          0.151%, chip not finished
-power, block and chip             84.82 mW, 98.24 mW (r25)      84.82 mW, chip not finished
+static IR drop, block and chip    0.151%, 0.300% (r25)          0.151%, 0.300% (r26)
+power, block and chip             84.82 mW, 98.24 mW (r25)      84.82 mW, 98.24 mW (r26)
 release latency at the pins       14.96 cycles (r25)            14.96 cycles (r26, block)
 ================================= ============================= ==============================
 

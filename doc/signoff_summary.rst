@@ -17,9 +17,10 @@ its machine before its sign-off part began (record r25), and its second
 start, from a clean clone of 9e557be (ff05fd1's code), built both levels
 again and is in its sign-off part (runs/runs.rst, record r26): there the
 block's ``signoff run signoff/mlfr_core.toml -j 14 --release`` ended SIGNOFF
-PASS with 29 passed, its figures within 2% of r25's record, and the chip's run, which
-had passed its checks through gate-level simulation, was not finished when
-these records were landed.
+PASS with 29 passed and the chip's ``signoff run signoff/mlfr_chip.toml -j 3
+--release`` SIGNOFF PASS with 30 passed, their figures within 2% of r25's
+record; the project's checks after them had not finished when these records
+were landed.
 
 Verdicts
 --------

@@ -23,10 +23,10 @@ clean clone of ff05fd1, 17,416 s, exit 0) was lost with the machine that held
 it, and a second clean clone, of 9e557be (ff05fd1's code), built both levels
 again on a new machine (exit 0, 17:53 UTC on 2026-12-27) with r25's block
 (the same `final.odb` md5 digits as r25's). In its sign-off part
-(`make signoff SIGNOFF_ARGS=--release`) the block's run ended **SIGNOFF
-PASS** with 29 passed at the release bars, its figures within 2% of r25's
-record; the chip's run and the project's checks after it had not finished
-when these records were landed (record r26, section make signoff from a
+(`make signoff SIGNOFF_ARGS=--release`) both levels' runs ended **SIGNOFF
+PASS** at the release bars, the block with 29 passed and the chip with 30,
+their figures within 2% of r25's record; the project's checks after them
+and `make release` had not finished when these records were landed (record r26, section make signoff from a
 clean checkout).
 The project's clock report still misses the skew target at slow (missed
 after three attempts).
@@ -72,7 +72,7 @@ commits change only documents and records (runs/signoff.csv, the pictures).
 | Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.68% lines, 97.56% branches at both levels, no exclusion | make ci | met |
 | Mutants | 26 of 30 and 14 of 20 | block 29 of 30 and 19 of 20, chip 26 of 30 and 18 of 20 (r25, the documented survivors only) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout (record r26): build done, block SIGNOFF PASS at the release bars (29 passed, within 2% of r25's record); chip's release run not finished, its checks through gate-level simulation passed (record r26) | signoff run | met at both levels; release run open |
+| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout (record r26): build done, block and chip SIGNOFF PASS at the release bars (29 and 30 passed, within 2% of r25's record); the project's checks after them and `make release` not finished (record r26) | signoff run | met at both levels; release run open |
 
 ## make signoff from a clean checkout
 
@@ -118,10 +118,12 @@ SIGNOFF_ARGS=--release SIGNOFF_CHIP_JOBS=3`, begun at 18:08 UTC:
   84.82 mW). The lock check is not applicable there: the clone's folder has
   no locked limits beside it. The DRC ran without the kit's extra rules (a
   release of over 10,000 cells) and without density.
-- mlfr_chip, `signoff run signoff/mlfr_chip.toml -j 3 --release`: its checks through gate-level simulation had passed
-  (LVS 23 of 23, IR, power, slack, electrical, bench, coverage) and its DRC
-  density deck and mutants were running when these records were landed; no
-  verdict.
+- mlfr_chip, `signoff run signoff/mlfr_chip.toml -j 3 --release`:
+  **SIGNOFF PASS**, 30 passed, 4,090 s; the record check passes 23 of 23
+  items against r25's chip rows (setup +2.151 ns, hold +0.305 ns, 98.24 mW,
+  IR drop 0.300%, mutants 26 of 30 and 18 of 20). The DRC ran the kit's
+  extra rules and density, with the block as a black box that passed in its
+  own run.
 - the project's checks after the two levels, then `make release`: not run
   when these records were landed.
 
@@ -179,8 +181,9 @@ Open:
   the target stands missed (cause in the limitations).
 - `make signoff` from a clean checkout of the present flow (the release
   run): the second start, from a clean clone of 9e557be, built both levels
-  and signed the block off at the release bars; the chip's release run, the
-  project's checks after it and `make release` are not finished (section
+  and signed both off at the release bars; the project's checks that
+  `make signoff` runs after the two levels, and `make release`, are not
+  finished (section
   above, record r26); release 1.0.
 - `electrical_buffers` orders an SRAM net's loads by their ITerm handles,
   whose text is an address, so such buffers' names can change from run to
