@@ -21,15 +21,16 @@ macro).
 The RTL is b15deaf. r25 was made stage by stage: r23's stages up to the
 routed ECO's first round, then the later rounds of ff05fd1. The release run,
 which builds both levels from one clean checkout with ``make signoff`` and
-signs them off, is not finished. Its first build, of ff05fd1, was done but
+signs them off, has run to its end. Its first build, of ff05fd1, was done but
 lost with the machine that held it before its sign-off part began (record
 r25). Its second start, from a clean clone of 9e557be (ff05fd1's code),
 built both levels on a slower machine, and the block's ``final.odb`` carries
 the md5 digits that record r25 gives for r25's. In its sign-off part,
 ``make signoff SIGNOFF_ARGS=--release``, both levels' runs ended SIGNOFF PASS
 at the release bars, the block with 29 passed and the chip with 30, their
-figures within 2% of r25's record; the project's checks after them and
-``make release`` had not finished when these records were landed (runs/runs.rst, record r26). Its figures stand in the Release run
+figures within 2% of r25's record; the project's checks after them all
+pass but the clock report's skew miss, and ``make release`` wrote the
+hand-off (22 files, exit 0) (runs/runs.rst, record r26). Its figures stand in the Release run
 column below where that run has made them.
 
 ========= ============ ================================ ============================================
@@ -46,8 +47,8 @@ block setup, func slow            +0.052 ns (r25)               +0.052 ns (r26, 
 block hold, worst corner          +0.031 ns fast (r25)          +0.031 ns fast (r26, block)
 chip setup, worst case            +2.151 ns (r25)               +2.151 ns (r26, chip)
 chip hold, worst case             +0.305 ns (r25)               +0.305 ns (r26, chip)
-flat setup, func slow; hold, fast +0.189 ns, +0.024 ns (r25)    not finished
-clock insertion and skew, slow    3.026 ns, 0.695 ns (r25)      not finished
+flat setup, func slow; hold, fast +0.189 ns, +0.024 ns (r25)    +0.189 ns, +0.024 ns (r26)
+clock insertion and skew, slow    3.026 ns, 0.695 ns (r25)      3.026 ns, 0.695 ns (r26)
 static IR drop, block and chip    0.151%, 0.300% (r25)          0.151%, 0.300% (r26)
 power, block and chip             84.82 mW, 98.24 mW (r25)      84.82 mW, 98.24 mW (r26)
 release latency at the pins       14.96 cycles (r25)            14.96 cycles (r26, block)

@@ -19,8 +19,8 @@ again and is in its sign-off part (runs/runs.rst, record r26): there the
 block's ``signoff run signoff/mlfr_core.toml -j 14 --release`` ended SIGNOFF
 PASS with 29 passed and the chip's ``signoff run signoff/mlfr_chip.toml -j 3
 --release`` SIGNOFF PASS with 30 passed, their figures within 2% of r25's
-record; the project's checks after them had not finished when these records
-were landed.
+record; the project's checks after them pass with r25's figures, but for the
+clock report's listed skew miss.
 
 Verdicts
 --------

@@ -18,15 +18,16 @@ whole run with `--record`, 29 passed) and for mlfr_chip on r25's block
 checked macro). Run r25 made the routed ECO's later rounds again with a hold
 target of 0.03 ns at the fast corner, so that the chip's flat timing has no
 negative slack any more (fast hold +0.024 ns, record r25). The release run,
-`make signoff` from a clean checkout, is not finished: its first build (a
+`make signoff` from a clean checkout, has run to its end: its first build (a
 clean clone of ff05fd1, 17,416 s, exit 0) was lost with the machine that held
 it, and a second clean clone, of 9e557be (ff05fd1's code), built both levels
 again on a new machine (exit 0, 17:53 UTC on 2026-12-27) with r25's block
 (the same `final.odb` md5 digits as r25's). In its sign-off part
 (`make signoff SIGNOFF_ARGS=--release`) both levels' runs ended **SIGNOFF
 PASS** at the release bars, the block with 29 passed and the chip with 30,
-their figures within 2% of r25's record; the project's checks after them
-and `make release` had not finished when these records were landed (record r26, section make signoff from a
+their figures within 2% of r25's record; `make signoff` (7,905 s) passed
+21 of its 22 steps, `clock-report` failing on the listed skew miss, and
+`make release` wrote the hand-off (22 files, exit 0) (record r26, section make signoff from a
 clean checkout).
 The project's clock report still misses the skew target at slow (missed
 after three attempts).
@@ -72,7 +73,7 @@ commits change only documents and records (runs/signoff.csv, the pictures).
 | Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.68% lines, 97.56% branches at both levels, no exclusion | make ci | met |
 | Mutants | 26 of 30 and 14 of 20 | block 29 of 30 and 19 of 20, chip 26 of 30 and 18 of 20 (r25, the documented survivors only) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout (record r26): build done, block and chip SIGNOFF PASS at the release bars (29 and 30 passed, within 2% of r25's record); the project's checks after them and `make release` not finished (record r26) | signoff run | met at both levels; release run open |
+| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout (record r26): build done, block and chip SIGNOFF PASS at the release bars (29 and 30 passed, within 2% of r25's record), the project's checks all passing but the clock report's skew miss; `make release` exit 0 (record r26) | signoff run | met at both levels; release run open |
 
 ## make signoff from a clean checkout
 
@@ -124,12 +125,12 @@ SIGNOFF_ARGS=--release SIGNOFF_CHIP_JOBS=3`, begun at 18:08 UTC:
   IR drop 0.300%, mutants 26 of 30 and 18 of 20). The DRC ran the kit's
   extra rules and density, with the block as a black box that passed in its
   own run.
-- the project's checks after the two levels, then `make release`: not run
-  when these records were landed.
-
-The stop that lands these records ends the sign-off part. `make signoff`
-starts its loop again from the block at the next start, since its summary
-is written afresh by each call.
+- the project's checks after the two levels: all pass but `clock-report`,
+  which fails on the listed miss (skew 0.695 ns at slow), with r25's figures
+  (flat timing, hold share 0.48%, utilization 52.29%, IR drop 0.451% over
+  both levels). `make signoff` ended at 20:19 UTC after 7,905 s with exit 2
+  for that step.
+- `make release`: exit 0 after 318 s, 22 files in `build/release`.
 
 ## What is closed and what is open
 
@@ -180,10 +181,11 @@ Open:
   attempts read 0.680 ns (r20, best), 0.816 ns (r21) and 0.711 ns (r22), so
   the target stands missed (cause in the limitations).
 - `make signoff` from a clean checkout of the present flow (the release
-  run): the second start, from a clean clone of 9e557be, built both levels
-  and signed both off at the release bars; the project's checks that
-  `make signoff` runs after the two levels, and `make release`, are not
-  finished (section
+  run): the second start, from a clean clone of 9e557be, built both levels,
+  signed both off at the release bars and passed every project check but
+  the clock report (the skew miss above), and `make release` wrote the
+  hand-off; `make signoff` exits 2 on that one step, so the run is not a
+  clean pass (section
   above, record r26); release 1.0.
 - `electrical_buffers` orders an SRAM net's loads by their ITerm handles,
   whose text is an address, so such buffers' names can change from run to
