@@ -30,8 +30,8 @@ the md5 digits that record r25 gives for r25's. In its sign-off part,
 at the release bars, the block with 29 passed and the chip with 30, their
 figures within 2% of r25's record; the project's checks after them all
 pass but the clock report's skew miss, and ``make release`` wrote the
-hand-off (22 files, exit 0) (runs/runs.rst, record r26). Its figures stand in the Release run
-column below where that run has made them.
+hand-off (22 files, exit 0) (runs/runs.rst, record r26). Its figures stand
+in the Release run column below.
 
 ========= ============ ================================ ============================================
 Level     Latest run   Verdict                          Open

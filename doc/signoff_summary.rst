@@ -12,10 +12,10 @@ run that made it (Runs). The block's RTL was f967128 up to run r22 and is
 b15deaf from r23 on (the reorder engine's dirty and stored_any terms
 restructured); the chip's top changed in c0f551a (spi_miso on the push-pull
 pad). The release run (``make signoff`` from a clean checkout) of the present
-flow is not finished: its first build, of ff05fd1 (17,416 s), was lost with
+flow has run to its end: its first build, of ff05fd1 (17,416 s), was lost with
 its machine before its sign-off part began (record r25), and its second
 start, from a clean clone of 9e557be (ff05fd1's code), built both levels
-again and is in its sign-off part (runs/runs.rst, record r26): there the
+again and signed them off (runs/runs.rst, record r26): the
 block's ``signoff run signoff/mlfr_core.toml -j 14 --release`` ended SIGNOFF
 PASS with 29 passed and the chip's ``signoff run signoff/mlfr_chip.toml -j 3
 --release`` SIGNOFF PASS with 30 passed, their figures within 2% of r25's

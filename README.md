@@ -27,8 +27,8 @@ again on a new machine (exit 0, 17:53 UTC on 2026-12-27) with r25's block
 PASS** at the release bars, the block with 29 passed and the chip with 30,
 their figures within 2% of r25's record; `make signoff` (7,905 s) passed
 21 of its 22 steps, `clock-report` failing on the listed skew miss, and
-`make release` wrote the hand-off (22 files, exit 0) (record r26, section make signoff from a
-clean checkout).
+`make release` wrote the hand-off (22 files, exit 0) (record r26,
+section make signoff from a clean checkout).
 The project's clock report still misses the skew target at slow (missed
 after three attempts).
 
@@ -73,7 +73,7 @@ commits change only documents and records (runs/signoff.csv, the pictures).
 | Bench | every run passes | 12 of 12 at both levels | make ci, signoff bench | met |
 | Coverage | 90% lines and branches | 97.68% lines, 97.56% branches at both levels, no exclusion | make ci | met |
 | Mutants | 26 of 30 and 14 of 20 | block 29 of 30 and 19 of 20, chip 26 of 30 and 18 of 20 (r25, the documented survivors only) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout (record r26): build done, block and chip SIGNOFF PASS at the release bars (29 and 30 passed, within 2% of r25's record), the project's checks all passing but the clock report's skew miss; `make release` exit 0 (record r26) | signoff run | met at both levels; release run open |
+| Sign-off | SIGNOFF PASS at both levels | block: SIGNOFF PASS (r25, whole run with --record, 29 passed); chip: SIGNOFF PASS (r25 chip, whole run with --record, 30 passed); `make signoff` from a clean checkout (record r26): build done, block and chip SIGNOFF PASS at the release bars (29 and 30 passed, within 2% of r25's record), the project's checks all passing but the clock report's skew miss, so `make signoff` exits 2; `make release` exit 0 | signoff run | met at both levels; release run done, exit 2 on the skew miss |
 
 ## make signoff from a clean checkout
 
