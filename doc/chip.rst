@@ -663,6 +663,6 @@ and lvs passed except electrical (spi_miso), mutants and the level check. Its
 DRC, run once on a slightly earlier build, found the block's own metal fill
 too sparse for the global Metal2 density and some 800 um windows, the
 block's TopMetal2 fill under the chip's straps (TM2Fil.c), and off-grid
-Metal1 pins inside the kit's SRAM cells; tb/pending lists them. The
+Metal1 pins inside the kit's SRAM cells; tb/pending listed them at the time. The
 gate-level simulation passes since the bench's power-up was corrected
 (verification document, Gate-level runs).

@@ -1,61 +1,57 @@
 Narcissus-MLFR limitations
 ==========================
 
-Both levels are signed off (run r25), and tb/pending holds only the
-testbench's two rows. Every check that fails at either level, and
-every bench figure that cannot be shown at the pins, stands as a row in
-tb/pending with its figure and cause. The rows are given below by level, as
-they stand at the runs named in each. A row keyed ``NAME:CHECK`` is one of
-the ``signoff`` command's checks at level NAME. A row without a colon is the
-testbench's own.
+Release 1.0 signs off at both levels (SIGNOFF PASS in the release run r26),
+and it misses one target of the specification, the clock skew at the slow
+corner. Every miss is listed as a row in tb/pending with its figure and
+cause. A row keyed ``NAME:CHECK`` would be one of the ``signoff`` command's
+checks at level NAME, and release 1.0 has none. A row without a colon is the
+project's own: a project check that misses its target, or a bench figure that
+the pins cannot show. The ``signoff`` command leaves such rows to the
+project and parses only the keyed ones, so ``signoff run --only
+lock,design,bench`` passes at both levels with the three rows below.
+
+=========================== ============================================== ==========
+Row                         Miss                                           Since
+=========================== ============================================== ==========
+``clock-report``            clock skew at slow, 0.695 ns against 0.6 ns    r20
+``bench-fifo-overflow``     FIFO overflow path not reachable from the pins r21
+``bench-ready-bound``       READY bound not observable at the pins         r21
+=========================== ============================================== ==========
 
 mlfr_core
 ---------
 
-The block has no row left. Run r25 (runs/runs.rst, record r25) made the
-routed ECO's second and third rounds again on r23's first-round database,
-with a hold target of 0.03 ns at fast, and its whole sign-off with
-``--record`` ended SIGNOFF PASS with 29 passed: setup +0.052 ns at slow, hold
-+0.031 ns at fast, no slew, capacitance or fanout miss, and clk_egress's port
-skew at 0.165 ns against 0.514 ns. Run r24 passed before it with hold at fast
-met by 0.8 ps. Earlier rows and their runs are in runs/runs.rst (r22: routing
-and lvs, net58117; antenna and crossings; r23: slack, electrical, clocks).
+The block has no sign-off row. In the release run its ``signoff run
+signoff/mlfr_core.toml --release`` ended SIGNOFF PASS with 29 passed.
 
-The project's clock report misses the skew limit at slow: 0.695 ns in r25
-and r24 (r25: flops 2.331 to 3.026 ns, SRAMs 2.335 to 2.448 ns, clk_egress
-2.472 to 2.910 ns), against 0.6 ns; 0.711 ns in r22, 0.816 ns in r21 and
-0.680 ns in r20. Those three are the designed attempts (placement-balanced
-taps; a tree below every gate with the fanout split; the taps balanced again
-at global route), so the target stands missed with the best figure of r20.
-The cause is the same in all three: the tap means move by up to 0.35 ns
-between the estimate the taps were balanced on and the routed extraction,
-and the tree builder's trees below single taps spread by up to 0.5 ns after
-routing (r22, route.odb with its slow extraction: clock_tap_3_25_free 2.74 to
-3.23 ns, clock_tap_2_23_gate 2.47 to 2.97 ns). r23 to r25 kept r22's tree;
-the routed ECO's later rounds moved eg_data[7]'s clock pin to a nearer leaf
-net and put useful-skew buffers in front of early registers' clock pins,
-within the flops' spread. At fast the skew is 0.321 ns, within the limit,
-and insertion is met at both corners (3.03 ns slow, 1.43 ns fast in r25).
+``clock-report``
+    The project's clock report misses the skew limit at the slow corner:
+    0.695 ns against 0.6 ns in r25 and r26 (flops 2.331 to 3.026 ns, SRAMs
+    2.335 to 2.448 ns, clk_egress 2.472 to 2.910 ns). At the fast corner the
+    skew is 0.321 ns, and insertion is met at both corners (3.026 ns slow,
+    1.428 ns fast). The three designed attempts read 0.680 ns (r20, the
+    best), 0.816 ns (r21) and 0.711 ns (r22): taps balanced on placement, a
+    tree below every gate with the fanout split, and the taps balanced again
+    at global route. The cause is the same in all three. The tap means move by
+    up to 0.35 ns between the estimate that the taps were balanced on and the
+    routed extraction, and the tree builder's trees below single taps spread
+    by up to 0.5 ns after routing (r22, route.odb with its slow extraction:
+    clock_tap_3_25_free 2.74 to 3.23 ns, clock_tap_2_23_gate 2.47 to
+    2.97 ns). Runs r23 to r26 keep r22's tree. The routed ECO's later rounds
+    moved eg_data[7]'s clock pin to a nearer leaf net and put useful-skew
+    buffers in front of early registers' clock pins, within the flops'
+    spread. ``make signoff`` fails its ``clock-report`` step on this miss.
 
 mlfr_chip
 ---------
 
-The chip has no row left. On r25's block its whole run (``signoff run
-signoff/mlfr_chip.toml -j 3 --record``) ended SIGNOFF PASS with 30 passed:
-DRC with every deck and density, and LVS, with the block as a checked
-macro, and the level check reading the block's PASS (r24 passed the same
-way). The row ``mlfr_chip:levels`` was removed before r24's run, once the
-block had passed. The row ``mlfr_chip:electrical`` (the spi_miso pad at
-10.25 pF against the tri-state pad's tables) was removed when spi_miso moved
-to the push-pull sg13g2_IOPadOut16mA, whose tables reach 15 pF
-(Narcissus-MLFR interface, section SPI); the rows ``mlfr_chip:drc``,
-``mlfr_chip:lvs`` and ``mlfr_chip:record`` after r21's whole run.
-
-The project's flat timing of the chip with the block's netlist under it
-(``make flat-timing``, the flow's own SPEFs) has no negative slack on r25:
-func slow setup +0.189 ns and hold +0.088 ns, fast hold +0.024 ns in func and
-shift. On r24 it missed hold at fast by 0.019 ns on 3 scan paths into
-``u_link_table.echo_value``, which r24's block met by 0.8 ps.
+The chip has no sign-off row. In the release run its ``signoff run
+signoff/mlfr_chip.toml --release`` on r26's block ended SIGNOFF PASS with 30
+passed, DRC and LVS with the block as a checked macro. The project's flat
+timing of the chip with the block's netlist under it has no negative slack
+(r26: func slow setup +0.189 ns and hold +0.088 ns, fast hold +0.024 ns in
+func and shift).
 
 Testbench
 ---------
@@ -70,10 +66,33 @@ Testbench
     since the first SPI access may start only 200 ns after rst_n. The runs
     check READY at that access.
 
+Flow
+----
+
+These limitations are known in release 1.0 and left there, because any
+change of the flow would void its release run.
+
+Block databases of two clean builds
+    Two clean builds of ff05fd1 gave different block databases (the first
+    build's ``final.odb`` has md5 00d614046b39..., r26's
+    7f6adc127645...). The stage ``electrical_buffers`` orders an SRAM
+    net's loads by their object handles, whose text is an address, so the
+    names of the buffers that it inserts can change from build to build. A
+    later clean build of the same code agreed with r26, so the difference is
+    occasional. Ordering the loads by pin name removes it, but that changes
+    a stage of 1.0, so it is left for a release that builds the block again.
+
+Make rules of the views and pictures
+    A parallel make (``make -j``) of the views stops at once, because
+    ``final.spef`` has no rule of its own. The views rule tests for
+    ``final.gds`` when make reads the Makefile, not when the rule runs. ``make
+    pictures`` depends on the whole chain, so it starts the build when any
+    input is newer. ``make signoff`` runs serially and is not affected.
+
 Other limits
 ------------
 
-Limits that are not sign-off rows are kept with their subject: the reorder
+Limits that are not rows are kept with their subject: the reorder
 engine's (Reorder engine, section Weaknesses), the testbench's and the
 simulations' (Narcissus-MLFR verification, section Limits), the project's
 layout checks' (mlfr_core implementation flow, section Known limits), and

@@ -13,51 +13,47 @@ chip mlfr_chip.
 Status
 ------
 
-Release 1.0 is not yet handed off. Both levels pass their sign-off in run
-r25: the block by a whole run with ``--record`` (SIGNOFF PASS, 29 passed),
-and the chip, built on r25's block, by a whole run with ``--record``
-(SIGNOFF PASS, 30 passed, DRC and LVS with the block as a checked
-macro).
-The RTL is b15deaf. r25 was made stage by stage: r23's stages up to the
-routed ECO's first round, then the later rounds of ff05fd1. The release run,
-which builds both levels from one clean checkout with ``make signoff`` and
-signs them off, has run to its end. Its first build, of ff05fd1, was done but
-lost with the machine that held it before its sign-off part began (record
-r25). Its second start, from a clean clone of 9e557be (ff05fd1's code),
-built both levels on a slower machine, and the block's ``final.odb`` carries
-the md5 digits that record r25 gives for r25's. In its sign-off part,
-``make signoff SIGNOFF_ARGS=--release``, both levels' runs ended SIGNOFF PASS
-at the release bars, the block with 29 passed and the chip with 30, their
-figures within 2% of r25's record; the project's checks after them all
-pass but the clock report's skew miss, and ``make release`` wrote the
-hand-off (22 files, exit 0) (runs/runs.rst, record r26). Its figures stand
-in the Release run column below.
+Release 1.0 is the commit tagged ``v1.0``. Its code is that of ff05fd1 (RTL
+b15deaf), and the later commits up to the tag change only documents,
+records and the copies of the specification's limits. The release run r26
+built both levels from a clean clone of 9e557be, whose code is the same,
+with ``make signoff SIGNOFF_ARGS=--release`` (runs/runs.rst, record r26).
 
-========= ============ ================================ ============================================
-Level     Latest run   Verdict                          Open
-========= ============ ================================ ============================================
-mlfr_core r25          SIGNOFF PASS, 29 passed          none
-mlfr_chip r25          SIGNOFF PASS, 30 passed          none
-========= ============ ================================ ============================================
+========= ======================================== ==========================
+Level     Verdict at the release bars (r26)        Listed miss
+========= ======================================== ==========================
+mlfr_core SIGNOFF PASS, 29 passed                  none
+mlfr_chip SIGNOFF PASS, 30 passed, DRC and LVS     none
+          with the block as a checked macro
+project   21 of 22 steps of ``make signoff`` pass  ``clock-report``, skew at
+                                                   slow
+========= ======================================== ==========================
 
-================================= ============================= ==============================
-Figure                            Latest run                    Release run
-================================= ============================= ==============================
-block setup, func slow            +0.052 ns (r25)               +0.052 ns (r26, block)
-block hold, worst corner          +0.031 ns fast (r25)          +0.031 ns fast (r26, block)
-chip setup, worst case            +2.151 ns (r25)               +2.151 ns (r26, chip)
-chip hold, worst case             +0.305 ns (r25)               +0.305 ns (r26, chip)
-flat setup, func slow; hold, fast +0.189 ns, +0.024 ns (r25)    +0.189 ns, +0.024 ns (r26)
-clock insertion and skew, slow    3.026 ns, 0.695 ns (r25)      3.026 ns, 0.695 ns (r26)
-static IR drop, block and chip    0.151%, 0.300% (r25)          0.151%, 0.300% (r26)
-power, block and chip             84.82 mW, 98.24 mW (r25)      84.82 mW, 98.24 mW (r26)
-release latency at the pins       14.96 cycles (r25)            14.96 cycles (r26, block)
-================================= ============================= ==============================
+The design misses one target of the specification: the clock skew at the
+slow corner is 0.695 ns against 0.6 ns, after three designed attempts whose
+best was 0.680 ns (r20). It is listed in tb/pending, with its cause in the
+limitations document (Narcissus-MLFR limitations, section mlfr_core). The
+design is therefore signed off by the ``signoff`` command at both levels but
+not against its specification as a whole.
 
-The checks of each level, the timing per mode and corner and the known risks
-are given in the sign-off summary (Narcissus-MLFR sign-off summary), and
-every open row with its cause in the limitations document (Narcissus-MLFR
-limitations).
+================================= ==============================
+Figure                            Release run r26
+================================= ==============================
+block setup, func slow            +0.052 ns
+block hold, fast                  +0.031 ns
+chip setup, worst case            +2.151 ns
+chip hold, worst case             +0.305 ns
+flat setup, func slow; hold, fast +0.189 ns, +0.024 ns
+clock insertion, slow and fast    3.026 ns, 1.428 ns
+clock skew, slow and fast         0.695 ns (missed), 0.321 ns
+hold buffers                      0.48% of cell area
+static IR drop, block and chip    0.151%, 0.300%
+power, block and chip             84.82 mW, 98.24 mW
+core utilization                  52.29%
+================================= ==============================
+
+The checks of each level and the timing per mode and corner are given in the
+sign-off summary (Narcissus-MLFR sign-off summary).
 
 Contents
 --------
@@ -133,10 +129,22 @@ The sign-off configurations name ``build/mlfr_core/final.odb`` and
 ``build/mlfr_chip/final.odb``, so ``RELEASE_CORE`` and ``RELEASE_CHIP``
 must hold the same databases as those.
 
+Rebuilding the release
+----------------------
+
+From a clean checkout of the tag, ``make signoff SIGNOFF_ARGS=--release``
+builds both levels and signs them off, and ``make release`` then writes the
+hand-off. In the release run on a 15-core machine the build took about seven
+hours, the sign-off part 7,905 s and ``make release`` 318 s. A run that is
+stopped goes on with the same command in the same clone, from the first
+missing target, and a stage that was stopped is made again from its start.
+``make signoff`` exits 2 while the skew at slow stays missed.
+
 Known limitations
 -----------------
 
-Every open sign-off row is listed with its figure and cause in the
+The listed miss and the known limitations of the flow (block databases of
+two clean builds, make rules of the views and pictures) are given in the
 limitations document (Narcissus-MLFR limitations). The integration notes
 (Narcissus-MLFR integration notes) give the board timing and loads at which
 the chip was timed, and the test document (Narcissus-MLFR test) the scan
