@@ -148,4 +148,5 @@ seven hours, its sign-off part about 2.2 hours, and `make release` five
 minutes (record r26). Build output goes to `build/`, which is never
 committed.
 
-CI time: to be measured.
+`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of 37f37f0,
+whose files this release commit changes only in this line, in 598 s.
