@@ -63,8 +63,11 @@ SIGNOFF_CHIP_JOBS ?= 2
 signoff-chip:
 	signoff run signoff/mlfr_chip.toml -j $(SIGNOFF_CHIP_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_chip.log
 
-# layout pictures of the run records, drawn from the routed databases
-pictures: build/mlfr_core/final.odb build/mlfr_chip/final.odb
+# layout pictures of the run records, drawn from the routed databases as they stand. The databases are no
+# prerequisites, so that a picture never starts the flow.
+pictures:
+	@for database in build/mlfr_core/final.odb build/mlfr_chip/final.odb; do \
+		test -f $$database || { echo "pictures: no $$database"; exit 1; }; done
 	LAYOUT_DB=build/mlfr_core/final.odb LAYOUT_DUMP=build/mlfr_core/final.dump openroad -no_init -exit scripts/layout_dump.tcl > build/mlfr_core/logs/picture.log
 	python3 scripts/layout_picture.py build/mlfr_core/final.dump runs/pictures/mlfr_core_route.png 700
 	LAYOUT_DB=build/mlfr_chip/final.odb LAYOUT_DUMP=build/mlfr_chip/final.dump openroad -no_init -exit scripts/layout_dump.tcl > build/mlfr_chip/logs/picture.log

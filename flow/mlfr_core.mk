@@ -135,7 +135,10 @@ $(eval $(call core_eco_round,eco3,eco2))
 # the routed database that the final stage takes: the third round's, or another with CORE_ROUTED=eco2.odb and so on
 CORE_ROUTED ?= eco3.odb
 
-$(CORE_BUILD)/final.odb: $(CORE_BUILD)/$(CORE_ROUTED) $(CORE_FLOW)/final.tcl $(CORE_FLOW)/fill.json $(CORE_FLOW)/settings_route.tcl
+# one session writes the database, its DEF, netlists and SPEF, so that a parallel make finds a rule for each
+CORE_FINAL_FILES := $(addprefix $(CORE_BUILD)/,final.odb final.def final.v final_power.v final.spef)
+
+$(CORE_FINAL_FILES) &: $(CORE_BUILD)/$(CORE_ROUTED) $(CORE_FLOW)/final.tcl $(CORE_FLOW)/fill.json $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,final,CORE_ROUTED=$(CORE_ROUTED) openroad -no_init -exit $(CORE_FLOW)/final.tcl)
 
 # gDS streamed by the flow's KLayout script from the final DEF, with the cells' and SRAMs' layouts merged in

@@ -22,11 +22,10 @@ endef
 
 .PHONY: core-views flat-timing flat-timing-selftest
 
-# block views for the chip from the routed block; its layout is copied once the final stage has written it
+# block views for the chip from the routed block, with a copy of its layout
 core-views: $(VIEWS_DIR)/mlfr_core.lef $(VIEWS_DIR)/mlfr_core.v \
 	$(VIEWS_DIR)/mlfr_core_slow.lib $(VIEWS_DIR)/mlfr_core_typical.lib $(VIEWS_DIR)/mlfr_core_fast.lib \
-	$(if $(wildcard $(CORE_BUILD)/final.gds),$(VIEWS_DIR)/mlfr_core.gds)
-	@$(if $(wildcard $(CORE_BUILD)/final.gds),true,echo "views: no $(CORE_BUILD)/final.gds, so no mlfr_core.gds")
+	$(VIEWS_DIR)/mlfr_core.gds
 
 $(VIEWS_DIR)/mlfr_core.lef $(VIEWS_DIR)/mlfr_core.v &: $(VIEWS_ODB) $(VIEWS_SCRIPTS)
 	$(call views_run,views: abstract,$(VIEWS_DIR)/logs/abstract.log,\
