@@ -115,3 +115,47 @@ S5   high     Back-to-back drains of sixteen full windows  The FIFO holds 256 by
               overflowed a FIFO sized for one drain.       stored fragments of the buffer drained at    windows drained back to
                                                            one join per cycle.                          back)
 ==== ======== ============================================ ============================================ ========================== ==================================
+
+Review of the clock ECO plan
+----------------------------
+
+The plan of the clock ECO on release 1.0's routed block (mlfr_core_eco1,
+mlfr_core implementation flow, section Clock ECO) was reviewed by reading,
+against the specification and release 1.0's figures, for cases where
+following it fails a budget or a check.
+
+==== ======== ============================================ ============================================ ========================== ============
+Id   Severity Failing case                                 Fix                                          Covering test or run       Status
+==== ======== ============================================ ============================================ ========================== ============
+E1   high     The SRAM clock pins (from 2.335 ns) and      Before the first run, every sink to be moved the timing budget beside   not yet run
+              clk_egress (to 2.910 ns) span 0.575 ns at    is listed with its target arrival and the    each round's measured
+              slow, so a 0.55 ns window moves them as well slack after the move of every path that it   slacks, per corner and
+              as the flops at 3.026 ns. That costs setup   launches or captures, at slow and fast in    mode
+              on paths into those flops (+0.052 ns in 1.0) both modes. Which groups move follows from
+              and fast hold on paths from them (+0.031     that list. A useful-skew buffer of 1.0 is
+              ns), and removing a useful-skew buffer gives removed only where its data path can be
+              back a setup miss that repair could not      repaired by that amount.
+              close.
+E2   high     A trim on a trunk net adds a pin there, and  Trims only at a tap's output or in front of  the wire comparison of     not yet run
+              the round then reroutes the whole trunk and  leaves, never on trunk nets. The trunk and   every held clock net with
+              moves every other tap. The router also rips  every clock net that is not edited are held  release 1.0's after each
+              up neighbours, so a bound on rerouted nets   through the route, and their wires are       round
+              set before any run fails.                    compared with 1.0's after each round. The
+                                                           bound on rerouted nets comes from a trial
+                                                           round.
+E3   medium   With both corners' parasitics in one         Arrivals are measured and hold repaired with the per-corner sessions'   not yet run
+              session, the divided clock and eg_clk are    one corner a session, as sign-off times      hold against sign-off's
+              timed with one corner's latency against the  them. Repair stays off the forwarded-clock   slack and clocks checks
+              other's data, so hold repair across clk_core ports, and eg_clk is balanced against the
+              and clk_egress is wrong.                     egress output registers where they move.
+E4   medium   A late flop moved to a leaf that drives      A sink moves only to a leaf under the same   fanout, sign-off's equiv   not yet run
+              eight sinks breaks the fanout limit, a leaf  gate and branch with room under the limit,   and the scan shift
+              behind another gate changes the flop's       or is swapped with an early sink there. The  simulation on each round's
+              enable, and a leaf on another branch puts a  driver's fanout is checked before a split.   database
+              chain's shift path across branches without a
+              lockup latch.
+E5   medium   Every round reroutes nets, and rerouted long Antenna repair and its detailed route in     sign-off's antenna check   not yet run
+              nets break antenna rules again. Diodes added every round ahead of fill, and the round's   and the skew read after
+              after the skew was read move neighbours      skew and slack read after the last antenna   the last antenna pass
+              again.                                       pass.
+==== ======== ============================================ ============================================ ========================== ============
