@@ -1,6 +1,7 @@
 VIEWS_DIR ?= $(CORE_BUILD)/views
 VIEWS_ODB ?= $(CORE_BUILD)/final.odb
 VIEWS_SPEF ?= $(CORE_BUILD)/final.spef
+VIEWS_GDS ?= $(CORE_BUILD)/final.gds
 VIEWS_SCRIPTS := flow/mlfr_core/views.tcl constraints/mlfr_core.views.sdc constraints/mlfr_core.func.sdc $(CORE_SCRIPTS)
 VIEWS_OPENROAD := timeout 3600 openroad -threads 2 -no_init -exit
 
@@ -37,7 +38,7 @@ $(VIEWS_DIR)/mlfr_core_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SCRIPTS)
 		CORE_BUILD=$(CORE_BUILD) VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_PARASITICS=$(word 2,$^) \
 		VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) flow/mlfr_core/views.tcl)
 
-$(VIEWS_DIR)/mlfr_core.gds: $(CORE_BUILD)/final.gds
+$(VIEWS_DIR)/mlfr_core.gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

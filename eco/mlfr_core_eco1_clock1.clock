@@ -1,0 +1,1 @@
+# clock edits of the first round, written from the clock plan
