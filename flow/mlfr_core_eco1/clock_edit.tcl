@@ -32,7 +32,7 @@ foreach line $lines {
         resize - move { set valid [expr {$count == 2}] }
         trim { set valid [expr {$count == 3}] }
         split { set valid [expr {$count >= 4}] }
-        rule { set valid [expr {$count == 1}] }
+        rule - remove { set valid [expr {$count == 1}] }
         default { set valid 0 }
     }
     set pins [switch -- [lindex $words 0] {
@@ -249,11 +249,33 @@ proc edit_move {spec net_name} {
     if {$sinks > $::max_fanout} {
         edit_fail "[[driver_inst $net] getName] would drive $sinks sinks on $net_name, over the fanout limit of $::max_fanout"
     }
-    if {[sink_count $old] == 1} {
-        edit_fail "[[driver_inst $old] getName] would be left without a load"
-    }
     move_pins [list $pin] $net
+    lappend ::emptied [$old getName]
     puts "clock edit: $spec moved from [$old getName] to $net_name below $old_root, now $sinks sinks"
+}
+
+# a tree buffer that a move left without a load, with its output net
+set emptied {}
+set removed {}
+proc edit_remove {inst_name} {
+    set inst [find_inst $inst_name]
+    set master [$inst getMaster]
+    if {[cell_function [$master getName]] ne "buffer"} {
+        edit_fail "$inst_name is no buffer"
+    }
+    lassign [master_pins $master] input output
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        edit_fail "$inst_name drives no clock net"
+    }
+    if {[sink_count $net] != 0} {
+        edit_fail "$inst_name still drives [sink_count $net] loads on [$net getName]"
+    }
+    set net_name [$net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend ::removed $inst_name
+    puts "clock edit: $inst_name removed with $net_name"
 }
 
 # trim beside the driver
@@ -403,6 +425,15 @@ foreach edit $edits {
         trim { edit_trim {*}$arguments }
         split { edit_split {*}[lrange $arguments 0 2] [lrange $arguments 3 end] }
         rule { edit_rule {*}$arguments }
+        remove { edit_remove {*}$arguments }
+    }
+}
+
+# a move may empty a net only where a later edit removes its driver
+foreach net_name [lsort -unique $emptied] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [sink_count $net] == 0} {
+        flow_fail "clock edit: [[driver_inst $net] getName] is left without a load on $net_name, and no edit removes it"
     }
 }
 
