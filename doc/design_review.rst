@@ -127,7 +127,7 @@ following it fails a budget or a check.
 ==== ======== ============================================ ============================================ ========================== ============
 Id   Severity Failing case                                 Fix                                          Covering test or run       Status
 ==== ======== ============================================ ============================================ ========================== ============
-E1   high     The SRAM clock pins (from 2.335 ns) and      Before the first run, every sink to be moved the timing budget beside   not yet run
+E1   high     The SRAM clock pins (from 2.335 ns) and      Before the first run, every sink to be moved the timing budget beside   budget made in r27, measured slacks not yet
               clk_egress (to 2.910 ns) span 0.575 ns at    is listed with its target arrival and the    each round's measured
               slow, so a 0.55 ns window moves them as well slack after the move of every path that it   slacks, per corner and
               as the flops at 3.026 ns. That costs setup   launches or captures, at slow and fast in    mode

@@ -625,6 +625,108 @@ under its 60% maximum, TopMetal1 at 3.1 um, and no TopMetal2, which the chip
 fills. On r16's block they took the sparsest windows to 40.2, 29.5, 29.3,
 36.8 and 41.7% on Metal1 to Metal5 (kit density deck, 800 um windows).
 
+Clock ECO
+---------
+
+The clock ECO of release 1.1 (level mlfr_core_eco1) edits the clock tree of
+release 1.0's routed block, ``build/mlfr_core/final.odb``, to bring the skew
+at the slow corner within the specification's 0.6 ns. Release 1.0's stages
+are left as they are, so that make builds 1.0's databases first, and the ECO
+writes ``build/mlfr_core_eco1``. Its clock edits are patches in ``eco/``,
+one file a round (``eco/mlfr_core_eco1_ROUND.clock``).
+
+======================== ==================================================
+Stage                    Work
+======================== ==================================================
+start                    a copy of 1.0's ``final.odb``, and its report
+                         sessions at each corner and mode, whose func
+                         sessions write ``start_slow.spef`` and
+                         ``start_fast.spef`` with sign-off's RC scaling
+clock analysis           ``clock_analysis.tcl``, one corner a session:
+                         every sink's arrival with its leaf net, tap and
+                         clock gate, each leaf net's driver, length,
+                         layers, load and detour, and each tap's spread
+                         (``make core-eco1-analysis-start``)
+clock edits              ``clock_edit.tcl``: the metal fill is removed and
+                         the round's edits are applied (resize, move,
+                         trim, split, rule, remove), new and resized cells
+                         are legalised with every other cell locked, and
+                         the changed nets are routed globally
+repair                   release 1.0's sessions of one corner and one mode
+                         on the start's extracted wires: setup at slow,
+                         then hold at slow and fast in func and shift
+route                    ``route.tcl``: one detailed route with the trunk
+                         and every leaf clock net that the round did not
+                         change held, and antenna rounds; a held wire that
+                         changes stops the stage
+reports                  the round's report sessions and clock analysis,
+                         after the last antenna pass, and the comparison
+                         of every clock net's wire with 1.0's
+                         (``clock_wires.tcl``)
+final                    release 1.0's final stage on the last round's
+                         database: fill, netlists and SPEF, then GDS and
+                         views, and the chip rebuilt on them
+                         (``build/mlfr_chip_eco1``)
+======================== ==================================================
+
+Clock plan of the first round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan was made from 1.0's ``final.odb`` with ``final.spef``, the
+extraction that the project's clock report reads, in run r27. At the slow
+corner the flops reach 2.331 to 3.026 ns, the SRAMs 2.335 to 2.448 ns and
+clk_egress 2.472 to 2.910 ns (skew 0.695 ns). The analysis finds the late
+tail in three places, and in each the leaf net adds under 10 ps. The delay
+is in chains of the split buffers that break a long clock net (section Clock
+tree) above a clock gate or register.
+
+=================================== ======= ============== =============================================
+Sinks                               Count   Slow (ns)      Cause
+=================================== ======= ============== =============================================
+global counter, fourth gate         16      3.018 to 3.026 ``clock_split_22``, ``_24`` and ``_26`` in
+                                                           series below ``clock_tap_3_30_gate``
+tick-count gate                     10      3.003 to 3.005 ``clock_split_22``, ``_24`` and ``_27``,
+                                                           although the gate stands beside the tap
+``u_egress.out_ready``              1       2.910          ``clock_split_28`` and ``_30`` below
+                                                           ``clkbuf_2_2__f_clk_egress``
+=================================== ======= ============== =============================================
+
+The early end is the link table's timer and configuration gates below
+``clock_tap_2_23_gate``, whose trees have one level less than the
+acknowledge gates' (2.331 ns at the earliest), and the SRAM
+``u_data_7`` (2.335 ns). With the 27 late sinks moved, the window of 0.55 ns
+from 2.331 ns holds every other sink (the latest is 2.867 ns), so the round
+moves no early sink and neither the SRAMs nor clk_egress as a group. Its
+edits start the two chains of ``clock_tap_3_30_gate`` again at the tap tree's
+leaf drivers and the egress chain at ``clkbuf_2_2__f_clk_egress``, and remove
+``clock_split_24`` and ``clock_split_28``.
+
+====================== =============================== =====================
+Budget                 Bound                           Plan
+====================== =============================== =====================
+skew, slow             0.55 ns on the flow's           0.536 ns
+                       extraction, 0.05 ns kept for
+                       sign-off's parasitics
+skew, fast             0.6 ns                          0.321 ns in 1.0
+insertion              3.5 ns at both corners          3.026 ns in 1.0
+setup of moved sinks   slack >= 0 at slow              +1.533 ns func
+hold of moved sinks    slack >= 0 at fast              +0.078 ns func and
+                                                       shift
+====================== =============================== =====================
+
+The timing budget (``clock_budget.tcl``, on the start's extraction at each
+corner and mode) takes the 27 sinks 0.33 to 0.45 ns earlier at slow and the
+sinks that share the edited nets 0.03 to 0.05 ns later, the fast corner's
+moves scaled by each sink's ratio of fast to slow arrival. Each path's slack
+changes by the move of its capturing register less that of its launching
+register, over the 50 worst paths into and out of each sink. No useful-skew
+buffer of 1.0 is removed.
+
+A move of a sink is checked against the fanout limit of 8 and must stay
+under the same clock gate or tap, and in the same phase, so that neither the
+enable of a register nor a scan chain's clock branch changes. Every list of
+the ECO's own stages is sorted by name.
+
 Constraints
 -----------
 

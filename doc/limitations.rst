@@ -78,8 +78,9 @@ Block databases of two clean builds
     7f6adc127645...). The stage ``electrical_buffers`` orders an SRAM
     net's loads by their object handles, whose text is an address, so the
     names of the buffers that it inserts can change from build to build. A
-    later clean build of the same code agreed with r26, so the difference is
-    occasional. Ordering the loads by pin name removes it, but that changes
+    later clean build of the same code agreed with r26, and the build of
+    r27 with the first build, so two of four builds gave each database. The
+    clock report reads the same figures on both. Ordering the loads by pin name removes it, but that changes
     a stage of 1.0, so it is left for a release that builds the block again.
 
 Make rules of the views and pictures
@@ -87,7 +88,8 @@ Make rules of the views and pictures
     ``final.spef`` has no rule of its own. The views rule tests for
     ``final.gds`` when make reads the Makefile, not when the rule runs. ``make
     pictures`` depends on the whole chain, so it starts the build when any
-    input is newer. ``make signoff`` runs serially and is not affected.
+    input is newer. ``make signoff`` runs serially and is not affected. The three rules are fixed after the tag
+    ``v1.0`` (commit 33bfd6a), with no change of any stage.
 
 Other limits
 ------------

@@ -45,24 +45,27 @@ if {$spef ne ""} {
     estimate_parasitics -placement
 }
 
-# worst slack of the paths that end at a cell's data pins and of those that start at its clock pin. A path between
-# two moved sinks is counted with one move only, which is the pessimistic side when both move the same way.
-proc worst_slack {paths} {
-    set worst ""
-    foreach path $paths {
-        set slack [get_property $path slack]
-        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-            set worst $slack
-        }
-    }
-    return $worst
+# worst slack after the move over the paths that end at a cell's data pins or start at its clock pin. Each path's
+# slack changes by the move of its capturing register less that of its launching register, so a path between two
+# sinks that move together keeps its slack.
+proc instance_delta {pin} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    return [expr {[dict exists $::instance_moves $name] ? [dict get $::instance_moves $name] : 0.0}]
 }
 
-proc after_move {capture launch delta sign} {
-    set values {}
-    if {$capture ne ""} { lappend values [expr {$capture + $sign * $delta}] }
-    if {$launch ne ""} { lappend values [expr {$launch - $sign * $delta}] }
-    return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
+proc worst_after {paths kind} {
+    set worst ""
+    set before ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack]} continue
+        set launch [instance_delta [get_property $path startpoint]]
+        set capture [instance_delta [get_property $path endpoint]]
+        set after [expr {$kind eq "max" ? $slack + $capture - $launch : $slack - $capture + $launch}]
+        if {$worst eq "" || $after < $worst} { set worst $after }
+        if {$before eq "" || $slack < $before} { set before $slack }
+    }
+    return [list $before $worst]
 }
 
 proc format_slack {value} {
@@ -72,25 +75,29 @@ proc format_slack {value} {
     return [format %.3f $value]
 }
 
+set instance_moves {}
+dict for {pin_name delta} $moves {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        flow_fail "clock budget: no pin $pin_name"
+    }
+    dict set instance_moves [get_full_name [get_cells -of_objects $pin]] $delta
+}
+
 set rows {}
 set worst_setup ""
 set worst_hold ""
 foreach pin_name [lsort [dict keys $moves]] {
     set delta [dict get $moves $pin_name]
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        flow_fail "clock budget: no pin $pin_name"
-    }
-    set cell [get_cells -of_objects $pin]
-    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-    set capture_setup [worst_slack [find_timing_paths -path_delay max -to $inputs -group_path_count 1]]
-    set capture_hold [worst_slack [find_timing_paths -path_delay min -to $inputs -group_path_count 1]]
-    set launch_setup [worst_slack [find_timing_paths -path_delay max -from $pin -group_path_count 1]]
-    set launch_hold [worst_slack [find_timing_paths -path_delay min -from $pin -group_path_count 1]]
+    set pin [get_pins $pin_name]
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
+    lassign [worst_after [find_timing_paths -path_delay max -to $inputs -group_path_count 50 -endpoint_path_count 50] max] capture_setup setup_in
+    lassign [worst_after [find_timing_paths -path_delay min -to $inputs -group_path_count 50 -endpoint_path_count 50] min] capture_hold hold_in
+    lassign [worst_after [find_timing_paths -path_delay max -from $pin -group_path_count 50 -endpoint_path_count 1] max] launch_setup setup_out
+    lassign [worst_after [find_timing_paths -path_delay min -from $pin -group_path_count 50 -endpoint_path_count 1] min] launch_hold hold_out
 
-    # a later clock gives setup to the paths it captures and takes it from those it launches; hold the other way
-    set setup [after_move $capture_setup $launch_setup $delta 1]
-    set hold [after_move $capture_hold $launch_hold $delta -1]
+    set setup [lindex [lsort -real [lmap value [list $setup_in $setup_out] {expr {$value eq "" ? [continue] : $value}}]] 0]
+    set hold [lindex [lsort -real [lmap value [list $hold_in $hold_out] {expr {$value eq "" ? [continue] : $value}}]] 0]
     if {$setup ne "" && ($worst_setup eq "" || $setup < $worst_setup)} { set worst_setup $setup }
     if {$hold ne "" && ($worst_hold eq "" || $hold < $worst_hold)} { set worst_hold $hold }
     lappend rows [format "%-60s %7.3f %8s %8s %8s %8s %8s %8s" $pin_name $delta \

@@ -28,6 +28,15 @@ step alone. Release 1.0 is the commit tagged `v1.0`, which changes only
 documents, records and the copies of the specification's limits after the
 code of ff05fd1.
 
+Release 1.1 is under way on main: a clock ECO of 1.0's routed block as the
+level mlfr_core_eco1 (mlfr_core implementation flow, section Clock ECO),
+with the chip rebuilt on it as mlfr_chip_eco1. Its flow, sign-off
+configurations and first round's plan have landed. The plan moves 27 late
+sinks and leaves a window of 0.536 ns at slow on 1.0's figures, with setup
++1.533 ns and hold +0.078 ns on the moved sinks' paths (record r27). No ECO
+database has been measured or signed off yet, so every figure below is
+release 1.0's.
+
 ## Targets
 
 Figures are from the release run r26 (runs/runs.rst, record r26), whose
@@ -87,10 +96,14 @@ Open:
 - Two clean builds of the same code can give different block databases,
   because `electrical_buffers` orders an SRAM net's loads by their handles.
   This was seen once in three builds.
-- `make -j` of the views stops, since `final.spef` has no rule of its own.
-  The views rule tests for `final.gds` when make reads the Makefile, and
-  `make pictures` depends on the whole chain. `make signoff` runs serially
-  and is not affected.
+- In release 1.0, `make -j` of the views stops, since `final.spef` has no
+  rule of its own, the views rule tests for `final.gds` when make reads the
+  Makefile, and `make pictures` depends on the whole chain. All three are
+  fixed after the tag (commit 33bfd6a), without a change of any stage's
+  database.
+- Release 1.1: the clock ECO's first round, its measurement, the levels
+  mlfr_core_eco1 and mlfr_chip_eco1 and their sign-off, and the release run
+  of 1.1 (record r27).
 - The bench's two rows in tb/pending (`bench-fifo-overflow`,
   `bench-ready-bound`), which the pins cannot show.
 
