@@ -54,9 +54,10 @@ $(eval $(call eco1_session,$(1),$(2),hold,fast,$(1)_hold_slow_shift.odb,$(1)_hol
 $(eval $(call eco1_session,$(1),$(2),hold,fast,$(1)_hold_fast_func.odb,$(1)_hold.odb,shift))
 $(ECO1_BUILD)/$(1).odb: $(ECO1_BUILD)/$(1)_hold.odb $(ECO1_FLOW)/route.tcl $(ECO1_ROUTE_SCRIPTS)
 	$$(call eco1_run,$(1),ECO1_ROUND=$(1) openroad -no_init -exit $(ECO1_FLOW)/route.tcl)
-# every clock net that the round did not change keeps release 1.0's wire
+# every clock net that the round did not change or remove keeps release 1.0's wire
 $(ECO1_BUILD)/reports/$(1)_clock_wires.txt: $(ECO1_BUILD)/$(1).odb $(ECO1_BUILD)/start.odb $(ECO1_FLOW)/clock_wires.tcl
-	$$(call eco1_run,$(1)_clock_wires,WIRES_REFERENCE=$(ECO1_BUILD)/start.odb WIRES_DATABASE=$(ECO1_BUILD)/$(1).odb WIRES_FREE=$(ECO1_BUILD)/$(1)_hold.nets WIRES_REPORT=$$@ openroad -no_init -exit $(ECO1_FLOW)/clock_wires.tcl)
+	cat $(ECO1_BUILD)/$(1)_hold.nets $(ECO1_BUILD)/$(1)_clock.removed > $(ECO1_BUILD)/$(1)_wires_free.txt
+	$$(call eco1_run,$(1)_clock_wires,WIRES_REFERENCE=$(ECO1_BUILD)/start.odb WIRES_DATABASE=$(ECO1_BUILD)/$(1).odb WIRES_FREE=$(ECO1_BUILD)/$(1)_wires_free.txt WIRES_REPORT=$$@ openroad -no_init -exit $(ECO1_FLOW)/clock_wires.tcl)
 core-eco1-$(1): $(foreach run,$(ECO1_REPORTS),$(ECO1_BUILD)/reports/$(1)_timing_$(run).txt) $(ECO1_BUILD)/reports/$(1)_clock_wires.txt
 endef
 $(eval $(call eco1_round,clock1,start))

@@ -257,6 +257,7 @@ proc edit_move {spec net_name} {
 # a tree buffer that a move left without a load, with its output net
 set emptied {}
 set removed {}
+set removed_nets {}
 proc edit_remove {inst_name} {
     set inst [find_inst $inst_name]
     set master [$inst getMaster]
@@ -275,6 +276,7 @@ proc edit_remove {inst_name} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     lappend ::removed $inst_name
+    lappend ::removed_nets $net_name
     puts "clock edit: $inst_name removed with $net_name"
 }
 
@@ -507,6 +509,10 @@ close $stream
 write_db $::env(ECO1_OUTPUT)
 set stream [open $::env(ECO1_NETS) w]
 puts $stream [join $changed "\n"]
+close $stream
+# removed nets, which the held-wire comparison frees
+set stream [open [file rootname $::env(ECO1_NETS)].removed w]
+puts $stream [join [lsort $removed_nets] "\n"]
 close $stream
 
 set added [lsort [lmap name [dict keys $places_after] {expr {[dict exists $places_before $name] ? [continue] : $name}}]]

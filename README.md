@@ -31,11 +31,12 @@ code of ff05fd1.
 Release 1.1 is under way on main: a clock ECO of 1.0's routed block as the
 level mlfr_core_eco1 (mlfr_core implementation flow, section Clock ECO),
 with the chip rebuilt on it as mlfr_chip_eco1. Its flow, sign-off
-configurations and first round's plan have landed. The plan moves 27 late
-sinks and leaves a window of 0.536 ns at slow on 1.0's figures, with setup
-+1.533 ns and hold +0.078 ns on the moved sinks' paths (record r27). No ECO
-database has been measured or signed off yet, so every figure below is
-release 1.0's.
+configurations and first round have landed. The round's plan moved 27 late
+sinks for a window of 0.536 ns at slow. Routed and extracted, the flops span
+0.568 ns at slow, but one egress register came out 0.11 ns later instead of
+earlier, so the skew reads 0.728 ns on the round's scaled extraction (setup
++0.042 ns, hold +0.031 ns; record r27). The ECO is not signed off, so every
+figure below is release 1.0's.
 
 ## Targets
 
@@ -161,5 +162,7 @@ seven hours, its sign-off part about 2.2 hours, and `make release` five
 minutes (record r26). Build output goes to `build/`, which is never
 committed.
 
-`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of 37f37f0,
-whose files this release commit changes only in this line, in 598 s.
+`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of 37f37f0
+in 598 s (release 1.0's commit be7197c changes only that line), and on a
+clean clone of c00527b in 844 s, beside the ECO round's route. The later
+commits change the ECO's scripts and records, which CI does not run.
