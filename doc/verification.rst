@@ -531,18 +531,34 @@ the read buffer's load                            edge later, which the hand-off
 mlfr_sram_512x64.v:15, read enabled during writes The macro then writes through to its output, but the
                                                   buffer manager registers a word the cycle after its
                                                   read, before a write can reach the output.
-mlfr_buffer_manager.v:233, the cut inverted in    The reorder never issues a cut, so open_cut is always
+mlfr_buffer_manager.v:285, the cut inverted in    The reorder never issues a cut, so open_cut is always
 open_cut                                          low in the design. The mutant raises it for commands on
                                                   the open fragment, where a join takes precedence and a
                                                   free or discard drops the fragment anyway.
-mlfr_buffer_manager.v:167, ``!walk_splice_valid`` A walk starts only with no splice pending and its end
+mlfr_buffer_manager.v:199, ``!walk_splice_valid`` A walk starts only with no splice pending and its end
 stuck at 1                                        sets the splice as it clears the walk, so the two are
                                                   never set together and the term is redundant.
+mlfr_buffer_manager.v:473, ``!append_stop``       The pending list then also waits while the append
+stuck at 1 in the pending list's load (control)   register holds a free that stops at the open fragment.
+                                                  Such a free moves on to the walk queue one cycle after
+                                                  it is taken whenever the queue has room, so the two
+                                                  meet only when it is taken in the cycle of a walk's
+                                                  splice, with the walk queue empty and a free of a
+                                                  closed chain appended during that walk. The mutant
+                                                  then walks the stopping free first, as the design does
+                                                  when that free is taken a cycle earlier, but starts
+                                                  that walk one cycle later than there. At the pins this
+                                                  can move a rise of FREE_CELLS, or the first cell free
+                                                  for a fragment at a full buffer, by about one core
+                                                  cycle against a command whose cycle the specification
+                                                  leaves open. A bench variant that met the case three
+                                                  times in 48 rounds of timeouts on three bundles passed
+                                                  with the mutant.
 mlfr_ingress_fifo.v:57, full stuck at 1 in the    The close entry follows only a FIFO overflow, which the
 close entry's write (control)                     pins cannot reach at the stated rates: drains release or
                                                   drop one stored fragment per core cycle, and no run
                                                   fills the FIFO above 124 of 256 bytes.
-mlfr_egress.v:588, the hold of a speculative word The hold is needed only when a speculative word
+mlfr_egress.v:590, the hold of a speculative word The hold is needed only when a speculative word
 stuck at 0 (control)                              returns before its row, which no run provokes; those
                                                   lines are not covered.
 ================================================= ======================================================
