@@ -450,11 +450,10 @@ Mutants
 all modules, of which 26 must be caught, and 20 in control logic, of which
 14 must be caught. The first draw on the working tree caught 25 of 30 and 18
 of 20. The survivors led to the checks below, after which the same draw caught
-29 of 30 and 19 of 20. On the working tree of the dropped-drain mend, ``signoff
-run signoff/mlfr_core.toml --only mutants -j 4`` (6 min 24 s) caught 29 of 30
-and 19 of 20 again, among them three mutants of the buffer manager's drop
-queue, with the same two survivors. The bench runs in the rows are those of
-the runs table.
+29 of 30 and 19 of 20. On the current RTL, ``signoff run
+signoff/mlfr_core.toml --only mutants -j 4`` (6 min 36 s) caught 29 of 30 and
+19 of 20 again, with the same two survivors. The bench runs in the rows are
+those of the runs table.
 
 ============================================= ==========================================================
 Survivor                                      Check added
@@ -520,7 +519,9 @@ walk_splice_last                              that fragment and one more close, 
                                               last cell FREE_CELLS reads short after these rounds
 ============================================= ==========================================================
 
-The survivors that remain at the chip level follow.
+On the current RTL, ``signoff run signoff/mlfr_chip.toml --only mutants -j 3``
+(13 min 4 s) caught 26 of 30 and 17 of 20 in control logic, and the seven
+survivors that remain at the chip level follow.
 
 ================================================= ======================================================
 Survivor                                          Why it stays
