@@ -223,8 +223,18 @@ if {$repair eq "setup"} {
             if {$slack >= 0.0} {
                 incr margin_cells
             }
+            # a kept hold cell that drives a port takes the new cell at its input, which the resizer refuses
+            # while the cell is marked dont_touch, so the mark is lifted for the insertion alone
+            set load [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+            set kept [expr {$load ne "NULL" && [$load isDoNotTouch]}]
+            if {$kept} {
+                $load setDoNotTouch 0
+            }
             insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin_name] \
                 -buffer_name eco_delay_${role}_${mode}_$inserted -net_name eco_delay_${role}_${mode}_net_$inserted
+            if {$kept} {
+                $load setDoNotTouch 1
+            }
         }
         if {!$count} break
     }

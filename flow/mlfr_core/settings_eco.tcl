@@ -31,7 +31,9 @@ set eco_pin_antenna_rounds 1
 # of the group within reach; the buffers it puts at ports and on nets over a slew or capacitance limit
 set eco_second_setup_margin 0.10
 set eco_port_skew_target 0.35
-set eco_port_skew_reach 150.0
+# the egress leaf nets drive port registers up to 420 um from their buffers, and a register placed apart from its
+# group can lie 260 um from the nearest of them
+set eco_port_skew_reach 300.0
 set eco_port_buffer sg13g2_buf_2
 set eco_electrical_buffer sg13g2_buf_8
 set eco_diode_cell sg13g2_antennanp
