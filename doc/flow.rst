@@ -530,10 +530,13 @@ stage takes ``eco3.odb``. A round's first session, ``second``
   output port, or whose D input an input port reaches, through buffers and
   delay cells alone) whose clock arrives more than 0.35 ns from the mean of
   its clock's port registers moves to the leaf net of a register of the same
-  group that lies within 150 um and arrives nearest the mean; a clock
-  buffer left without a load is removed. In r23 the egress port registers sat
-  together, but eg_data[7]'s clock came through two split buffers of the
-  egress leaf tree 540 um apart, 0.67 ns after the group's mean;
+  group whose leaf buffer lies within 300 um and arrives nearest the mean; a
+  clock buffer left without a load is removed. In r23 the egress port
+  registers sat together, but eg_data[7]'s clock came through two split
+  buffers of the egress leaf tree 540 um apart, 0.67 ns after the group's
+  mean. The egress leaf nets drive their own registers up to 420 um from
+  their buffers, and in r29 eg_sof lay 256 um from the nearest, at 0.98 ns
+  past the mean;
 * a ``sg13g2_buf_8`` on each net that breaks a slew or capacitance limit at
   slow, after the net's antenna diodes are removed: in front of the SRAM's
   pin, 3 um outside the SRAM, where an SRAM drives the net (taking every
@@ -554,7 +557,9 @@ files, with a target of 0.03 ns at fast (``eco_hold_targets``): a pin under
 it gets a delay cell even where it meets hold, provided its slow func setup
 slack keeps 0.15 ns on top of the cell's slow delay
 (``eco_hold_margin_slow_reserve``, against 0.05 ns for a pin that misses),
-since the cell's new net has no wire until the block is routed again. The
+since the cell's new net has no wire until the block is routed again. A
+kept delay cell that drives a port takes the new cell at its input, with its
+dont_touch mark lifted for that insertion. The
 first round keeps a target of 0. The fast sessions also write the hold slack
 of every pin under 1 ns. The round's last session sizes again and then gives useful skew: a
 register whose D input keeps less than 0.15 ns of setup gets one to four
