@@ -108,18 +108,12 @@ module mlfr_buffer_manager (
     wire [1:0]  front_after_pop = front_count - {1'b0, allocate};
     wire        front_room = (front_after_pop != 2'd2);
 
-    // walk queue for frees that stop at the open fragment
-    reg         walk_queue_valid [0:1];
-    reg  [8:0]  walk_queue_first [0:1];
-    reg  [8:0]  walk_queue_last [0:1];
-    wire        walk_queue_room = !walk_queue_valid[1];
-
+    // pending list walk
     reg         walk_active;
     reg  [8:0]  walk_first;
     reg  [8:0]  walk_cell;
     reg  [8:0]  walk_last;
     reg  [9:0]  walk_count;
-    reg         walk_stop;
     reg         walk_read_pending;
     reg         walk_splice_valid;
     reg  [8:0]  walk_splice_last;
@@ -139,15 +133,20 @@ module mlfr_buffer_manager (
     reg  [8:0]  drop_splice_last;
     reg  [9:0]  drop_splice_count;
 
-    // frees of closed chains, appended unwalked to a list of their own that the walk counts later, and frees that
-    // stop at the open fragment, passed on to the walk queue
+    // frees of closed chains, appended unwalked to a list of their own that the walk counts later
     reg         append_valid;
     reg  [8:0]  append_first;
     reg  [8:0]  append_last;
-    reg         append_stop;
     reg         pending_valid;
     reg  [8:0]  pending_head;
     reg  [8:0]  pending_tail;
+
+    // The cell joined ahead of the open fragment is kept, so that a free ending at that fragment is appended as
+    // a closed chain that ends at this cell and is never walked to find it. The record is dropped when its head
+    // cell is handed out again.
+    reg         link_valid;
+    reg  [8:0]  link_head;
+    reg  [8:0]  link_tail;
 
     // splice selection, packer first, then walk, egress and drop. A drop waits while the front queue is short of
     // a list cell, so that a run of drops never holds back the refill; the test uses flops alone, to keep the
@@ -201,7 +200,7 @@ module mlfr_buffer_manager (
     wire        drop_wants = drop_queue_valid[0] && (drop_queue_chain[0] || drop_queue_find[0]) && !drop_read_pending
                              && !drop_splice_valid;
     wire        a_drop = ready && !row_write && !a_splice && !a_transfer && !walk_wants && drop_wants;
-    wire        append_wants = append_valid && !append_stop && pending_valid;
+    wire        append_wants = append_valid && pending_valid;
     wire        a_append = ready && !row_write && !a_splice && !a_transfer && !walk_wants && !drop_wants
                            && append_wants;
 
@@ -287,6 +286,7 @@ module mlfr_buffer_manager (
                                            || ((command_discard || command_drop) && first_open));
     wire        drop_enqueue = command_take && needs_drop;
     wire        append_enqueue = command_take && needs_append;
+    wire        link_record = command_take && command_join && !first_open && second_open;
 
     assign row_grant = b_egress;
 
@@ -467,40 +467,9 @@ module mlfr_buffer_manager (
         end
     end
 
-    // walk queue
-    wire        walk_load = !walk_active && !walk_splice_valid && walk_queue_valid[0];
-    wire        walk_load_pending = !walk_active && !walk_splice_valid && !walk_queue_valid[0] && pending_valid
-                                    && !(append_valid && !append_stop);
-    wire        append_go = append_valid && !append_stop && (!pending_valid || a_append);
-    wire        walk_enqueue = append_valid && append_stop && walk_queue_room;
-
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (queue_index = 0; queue_index < 2; queue_index = queue_index + 1) begin
-                walk_queue_valid[queue_index] <= 1'b0;
-                walk_queue_first[queue_index] <= 9'd0;
-                walk_queue_last[queue_index] <= 9'd0;
-            end
-        end else begin
-            if (walk_load) begin
-                walk_queue_valid[0] <= walk_queue_valid[1];
-                walk_queue_first[0] <= walk_queue_first[1];
-                walk_queue_last[0] <= walk_queue_last[1];
-                walk_queue_valid[1] <= 1'b0;
-            end
-            if (walk_enqueue) begin
-                if (walk_load ? !walk_queue_valid[1] : !walk_queue_valid[0]) begin
-                    walk_queue_valid[0] <= 1'b1;
-                    walk_queue_first[0] <= append_first;
-                    walk_queue_last[0] <= append_last;
-                end else begin
-                    walk_queue_valid[1] <= 1'b1;
-                    walk_queue_first[1] <= append_first;
-                    walk_queue_last[1] <= append_last;
-                end
-            end
-        end
-    end
+    // walk of the pending list, once the append register is empty
+    wire        walk_load_pending = !walk_active && !walk_splice_valid && pending_valid && !append_valid;
+    wire        append_go = append_valid && (!pending_valid || a_append);
 
     // appended frees, each linked behind the pending list's tail, which the walk takes whole when it is idle
     always @(posedge clock or negedge reset_n) begin
@@ -508,14 +477,13 @@ module mlfr_buffer_manager (
             append_valid <= 1'b0;
             append_first <= 9'd0;
             append_last <= 9'd0;
-            append_stop <= 1'b0;
+            link_valid <= 1'b0;
+            link_head <= 9'd0;
+            link_tail <= 9'd0;
             pending_valid <= 1'b0;
             pending_head <= 9'd0;
             pending_tail <= 9'd0;
         end else begin
-            if (walk_enqueue) begin
-                append_valid <= 1'b0;
-            end
             if (append_go) begin
                 append_valid <= 1'b0;
                 pending_valid <= 1'b1;
@@ -527,8 +495,15 @@ module mlfr_buffer_manager (
             if (append_enqueue) begin
                 append_valid <= 1'b1;
                 append_first <= command_first;
-                append_last <= command_second;
-                append_stop <= second_open;
+                append_last <= second_open ? link_tail : command_second;
+            end
+
+            if (link_record) begin
+                link_valid <= 1'b1;
+                link_head <= command_second;
+                link_tail <= target;
+            end else if (allocate && (free_head == link_head)) begin
+                link_valid <= 1'b0;
             end
             if (walk_load_pending) begin
                 pending_valid <= 1'b0;
@@ -539,7 +514,6 @@ module mlfr_buffer_manager (
     // chain walk on port A, counting the cells it returns
     wire [9:0]  walk_count_next = walk_count + 10'd1;
     wire        walk_end = (walk_cell == walk_last);
-    wire        walk_done = walk_end || (walk_stop && (a_read_register[8:0] == walk_last));
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -548,26 +522,17 @@ module mlfr_buffer_manager (
             walk_cell <= 9'd0;
             walk_last <= 9'd0;
             walk_count <= 10'd0;
-            walk_stop <= 1'b0;
             walk_read_pending <= 1'b0;
             walk_splice_valid <= 1'b0;
             walk_splice_last <= 9'd0;
             walk_splice_count <= 10'd0;
         end else begin
-            if (walk_load) begin
-                walk_active <= 1'b1;
-                walk_first <= walk_queue_first[0];
-                walk_cell <= walk_queue_first[0];
-                walk_last <= walk_queue_last[0];
-                walk_count <= 10'd0;
-                walk_stop <= 1'b1;
-            end else if (walk_load_pending) begin
+            if (walk_load_pending) begin
                 walk_active <= 1'b1;
                 walk_first <= pending_head;
                 walk_cell <= pending_head;
                 walk_last <= pending_tail;
                 walk_count <= 10'd0;
-                walk_stop <= 1'b0;
             end
 
             if (a_walk) begin
@@ -577,7 +542,7 @@ module mlfr_buffer_manager (
             if (a_walk_2) begin
                 walk_read_pending <= 1'b0;
                 walk_count <= walk_count_next;
-                if (walk_done) begin
+                if (walk_end) begin
                     walk_active <= 1'b0;
                     walk_splice_valid <= 1'b1;
                     walk_splice_last <= walk_cell;
@@ -669,6 +634,13 @@ module mlfr_buffer_manager (
                 drop_queue_chain[0] <= 1'b1;
                 drop_queue_find[0] <= 1'b0;
             end
+        end
+    end
+
+    // checks
+    always @(posedge clock) begin
+        if (reset_n && ready) begin
+            assert (!(append_enqueue && second_open && !(link_valid && (link_head == command_second))));
         end
     end
 

@@ -1367,14 +1367,15 @@ module mlfr_tb;
       final_checks(8, 8);
     endtask
 
-    // The walk of a frame of 460 fragments dropped by a timeout while its last fragment arrives holds three more
-    // such frees, the next free holds the command queue, and a join behind an open fragment of three cells waits
-    // in it while that fragment and one more close. Each round pushes 471 commands, so over eight rounds the join
-    // sits in each of the eight queue entries once.
+    // A frame of 460 fragments is dropped by a timeout while its last fragment arrives, then three more such
+    // frames and one more free follow during the walk of its cells, and a join behind an open fragment of three
+    // cells must reach that fragment's tail. Each round pushes 471 commands, so over eight rounds the join sits in
+    // each of the eight queue entries once. The last round's walk returns its cells about 1,400 cycles after the
+    // drop, so the free list is read 2,000 cycles after the open fragment began.
     task held_join_behind_frees();
       int x;
       realtime t_first;
-      note("a join behind an open fragment held in the command queue behind frees that wait for a walk, eight rounds");
+      note("a join behind an open fragment held in the command queue behind frees of open frames, eight rounds");
       model.advance($realtime);
       foreach (next_seq[b]) if (!model.bundle_state[b].hunting) next_seq[b] = model.bundle_state[b].expected;
       settle();
@@ -1406,6 +1407,7 @@ module mlfr_tb;
         settle();
         for (int b = 1; b < 6; b++) if (model.bundle_state[b].hunting) next_seq[b] = mlfr_stimulus::range(0, 4095);
       end
+      wait_until(t_first + 2000 * period_ns);
       check_free_cells();
       configure_timing(9, 1000);
     endtask
