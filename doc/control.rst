@@ -72,21 +72,27 @@ The interface manual (section Ingress port) sizes the FIFO for the case in
 which every stored fragment of the buffer is drained back to back at the full
 ingress rate. At most 480 fragments can be stored, one per free cell. The
 header parse waits for the reorder only in cycles in which a drain or timeout
-operation is issued instead of its event (Reorder engine, section Drain), and
-each drain operation takes one stored fragment out of the window, whether the
-fragment is released or dropped.
+operation is issued instead of its event (Reorder engine, section Drain), or
+in which the reorder's command queue has no room for the commands of the
+operations in flight. Each drain operation takes one stored fragment out of
+the window, whether the fragment is released or dropped.
 
 A released fragment leaves as a join on descriptor port B. A dropped fragment
 that has closed leaves as a drop, which the buffer manager splices without a
 walk, one per cycle for fragments of one cell, and a fragment that was still
 arriving at its operation leaves as a discard, which costs one more row read
 (Cell data path, section Free list). A frame dropped by a B, in a run or by an
-event, or by a timeout leaves as a free, which the buffer manager links behind
-its pending list in one cycle and counts later, so that no walk holds back the
-reorder's command queue. Only a free that stops at the fragment still arriving
-is walked at once (Reorder engine, section Weaknesses). A fragment of several
-cells waits for its read tail, and events of other bundles are issued in those
-cycles, so it does not hold the header parse.
+event, or by a timeout leaves as a free, wherever its chain ends. The buffer
+manager links every free behind its pending list in one cycle. A chain that
+ends at the fragment still arriving ends at the cell that the join into that
+fragment wrote, which the buffer manager keeps, and the fragment itself is
+returned by the packer at its close. The walk that counts the pending list
+runs on port A in the background, and no command waits for it. A command
+waits only for the append register, the drop queue or a port B cycle, each of
+which frees within a few cycles, so the command queue takes about one command
+a cycle. A fragment of several cells waits for its read tail, and events of
+other bundles are issued in those cycles, so it does not hold the header
+parse.
 
 A drain therefore holds the header parse for at most 480 cycles, or 4.12 us,
 during which the ingress delivers at most 206 bytes at 50 MHz. The next power
@@ -99,8 +105,10 @@ fragments without B, each dropped with its trigger, followed by 150 frames of
 another link, 105 bytes for fifteen such runs (465 stored fragments and 15
 triggers, the worst case that the buffer allows beside the frames), 1 byte for
 four runs of 31 two-cell fragments, 1 byte for an open frame of 300 fragments
-and five of one dropped by B fragments back to back, and 89 bytes for eight
-released runs of 31 one-byte frames. The cases run reads 124 bytes for sixteen
+and five of one dropped by B fragments back to back, 1 byte for 400 four-byte
+frames behind the timeouts of five bundles during the walk of a dropped frame
+of 450 cells, four of those frees ending at the fragment still arriving, and
+89 bytes for eight released runs of 31 one-byte frames. The cases run reads 124 bytes for sixteen
 released runs of 26 fragments, the highest fill of any run.
 
 Structure

@@ -177,10 +177,13 @@ without reading it again. Port A writes are announced as ``written_a`` with
 ``written_a_cell``. A join or cut that names
 the open fragment's head while ``open_held`` is 1 takes no port B cycle and
 is passed to the packer. One that names the head of the last closed fragment
-is applied to its tail. Free, discard and drop take no port B cycle. A free
-goes to a one-entry append register, from which a free of a closed chain is
-appended to the pending list below and a free whose L is the open fragment
-moves on to the walk queue (two entries). A drop, which names a closed
+is applied to its tail. A join whose S is the open fragment's head is
+recorded with its row T, the last cell ahead of that fragment, until the head
+cell is allocated again. Free, discard and drop take no port B cycle. A free
+goes to a one-entry append register, from which it is appended to the
+pending list below. A free whose L is the open fragment is appended as the
+closed chain from F to the recorded T, and the open fragment is passed to the
+packer. A drop, which names a closed
 fragment by its first and last cell, and a discard share a two-entry drop
 queue. A free, discard or drop whose first cell is the open fragment's head
 is passed to the packer, which returns the fragment at its close.
@@ -259,11 +262,11 @@ A free of a closed chain is linked behind a pending list of freed cells that
 have not been counted, by a write of next = F into the row of the list's
 tail, or on an empty list by setting its head and tail alone. The append
 takes one cycle, so a long walk never holds back the frees behind it. When
-the walk is idle and its queue empty, it takes the whole pending list,
-which then starts empty again, counts its cells up to the tail it took and
-splices them to the free list. The walk queue serves first. It holds the
-frees whose L is the open fragment, which stop at the cell before it and
-pass the open fragment to the packer.
+the walk is idle and the append register empty, it takes the whole pending
+list, which then starts empty again, counts its cells up to the tail it took
+and splices them to the free list. The append register waits only for port A
+cycles that the packer, the splices, the refill, the walk and the drop queue
+leave free, so a free never waits for a walk to end.
 
 A drop needs no walk. A drop of one cell moves from its queue into a splice
 register with n = 1 in the cycle after it arrives, so drops of one-cell

@@ -60,10 +60,12 @@ Testbench
     The FIFO overflow path (FIFO_OVERFLOWS and INT_STATUS.FIFO_OVERFLOW)
     cannot be reached from the pins at the stated rates, so no bench run
     covers it. A drain releases or drops one stored fragment per core cycle,
-    which holds the header parse for at most 480 cycles (control and
-    periphery units, section Ingress FIFO). At the full ingress rate the
-    highest fill is 124 of 256 bytes with sixteen released runs (cases run)
-    and 105 bytes with fifteen runs of 31 dropped fragments (throughput run).
+    which holds the header parse for at most 480 cycles, and no free waits
+    for a walk (control and periphery units, section Ingress FIFO). At the
+    full ingress rate the highest fill is 124 of 256 bytes with sixteen
+    released runs (cases run), 105 bytes with fifteen runs of 31 dropped
+    fragments and 1 byte behind the timeouts of five bundles during the walk
+    of a dropped 450-cell frame (throughput run).
 
 ``bench-ready-bound``
     READY within 64 core cycles of rst_n is not observable at the pins,

@@ -481,15 +481,6 @@ Weaknesses
   ahead of it, one cycle later for each, so it leaves later than the 22
   cycles of the interface manual's main bound (section Latency gives its
   own bound).
-* A free whose last cell is the fragment still arriving is walked by the
-  buffer manager, three cycles a cell, and only three more such frees can
-  wait behind a walk, two in the walk queue and one in the append register.
-  Any free after them holds the command queue until the walk ends, and with
-  it every operation, so a long frame dropped that way followed by three
-  more such drops and one more free could fill the ingress FIFO. Each such
-  drop needs a B whose event comes before the close of the fragment ahead of
-  it, which happens only while the header parse reads a backlog. No run
-  provokes it.
 * The timeout bound is 70 cycles at the full header rate, not the 64 of the
   interface manual, and a bundle cannot time out while it drains.
 * A stored fragment of several cells drains more slowly than one of a single
