@@ -1032,6 +1032,7 @@ module mlfr_tb;
       dropped_runs(15, 1, 20);
       dropped_runs(4, 65, 9);
       released_behind_drops();
+      timeouts_behind_walk();
       final_checks(32, 32);
     endtask
 
@@ -1143,6 +1144,87 @@ module mlfr_tb;
         drain();
       end
       check_free_cells();
+    endtask
+
+    // The timeout of an open frame of 450 cells starts a walk of its chain. Four frames that time out while their
+    // second fragment arrives queue frees behind that walk, and the frames behind them come at the full ingress rate
+    // with no idle cycle, so the FIFO has to hold whatever the header parse cannot take meanwhile.
+    task timeouts_behind_walk();
+      int x;
+      int value;
+      int high_water;
+      int disabled;
+      int fragments_30;
+      int fragments_disabled;
+      int total_bytes;
+      int values[$];
+      realtime t_first;
+      disabled = links - 1;
+      note($sformatf("frees of frames timed out while they arrive, behind the walk of an open frame of 450 cells, at the full ingress rate (LINKS %0d)", links));
+      settle();
+      check_free_cells(FREE_CELLS_RESET);
+      links_to_bundles(32, links - 33);
+      configure_links(disabled, 1, '{0}, 0);
+      configure_timing(65535, 32767);
+      model.advance($realtime);
+      foreach (next_seq[b]) if (!model.bundle_state[b].hunting) next_seq[b] = model.bundle_state[b].expected;
+      for (int b = 20; b < 26; b++) sync_bundle(b, b);
+      sync_bundle(30, 30);
+      drain();
+
+      // bundle 20's frame, held open
+      x = next_seq[20];
+      for (int d = 0; d < 9; d++) send_data(20, seq_add(x, d), d == 0, 0, 3200);
+      next_seq[20] = seq_add(x, 9);
+      drain();
+      check_free_cells(FREE_CELLS_RESET - 450);
+      reg_expect(ADDR_FIFO_OVERFLOWS, 0, "FIFO_OVERFLOWS before the frames behind the walk");
+      reg_read(ADDR_LINK_FRAGMENTS + 30, fragments_30);
+      reg_read(ADDR_LINK_FRAGMENTS + disabled, fragments_disabled);
+      reg_write(ADDR_FIFO_HIGH_WATER, 0);
+
+      // Each second fragment's header follows its B fragment's by 80 ns through the same idle pipeline, which the
+      // model's default lag of 600 ns would take for a race with the timeout. The lag is narrowed to 40 ns here.
+      model.lag_ns = 40.0;
+      values = '{9, 3};
+      spi_write(ADDR_TICK_DIVIDER, values);
+      total_bytes = 0;
+      for (int b = 21; b < 25; b++) begin
+        send_data(b, next_seq[b], 1, 0, 1);
+        if (b == 21) t_first = last_t_first;
+        send_data(b, seq_add(next_seq[b], 1), 0, 0, 50);
+        next_seq[b] = seq_add(next_seq[b], 2);
+        total_bytes += 57;
+      end
+      send_data(25, next_seq[25], 1, 0, 1);
+      next_seq[25] = seq_add(next_seq[25], 1);
+      for (int i = 0; i < 400; i++) begin
+        if (i < 64 && i % 4 == 3) begin
+          send_single(30, next_seq[30], 1);
+          next_seq[30] = seq_add(next_seq[30], 1);
+        end else begin
+          send_single(disabled, i, 1);
+        end
+      end
+      total_bytes += 4 + 400 * 4;
+      if (last_t_end - t_first > (total_bytes - 1) * 2 * in_half_ns + 0.5)
+        fail($sformatf("the %0d bytes behind the walk took %0.1f ns, so the ingress left idle cycles", total_bytes, last_t_end - t_first));
+      settle();
+      model.lag_ns = 600.0;
+
+      reg_read(ADDR_FIFO_HIGH_WATER, high_water);
+      $display("FIGURE timeouts_behind_walk_fifo_high_water_bytes %0d", high_water);
+      reg_read(ADDR_FIFO_OVERFLOWS, value);
+      if (value != 0) fail($sformatf("FIFO_OVERFLOWS reads %0d after the frames behind the walk, FIFO_HIGH_WATER %0d", value, high_water));
+      if (count_sof_after(30, t_first) != 16) fail($sformatf("bundle 30 sent %0d frames behind the walk, not 16", count_sof_after(30, t_first)));
+      reg_read(ADDR_LINK_FRAGMENTS + 30, value);
+      if (((value - fragments_30) & 'hFFFF) != 16)
+        fail($sformatf("LINK_FRAGMENTS of link 30 rose by %0d behind the walk, not by 16", (value - fragments_30) & 'hFFFF));
+      reg_read(ADDR_LINK_FRAGMENTS + disabled, value);
+      if (((value - fragments_disabled) & 'hFFFF) != 384)
+        fail($sformatf("LINK_FRAGMENTS of the disabled link %0d rose by %0d behind the walk, not by 384", disabled, (value - fragments_disabled) & 'hFFFF));
+      check_free_cells(FREE_CELLS_RESET);
+      configure_timing(9, 1000);
     endtask
 
     // latency from the completing fragment's second header byte to eg_sof
