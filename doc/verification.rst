@@ -92,7 +92,12 @@ throughput      31 stored one-byte frames released by their missing fragment, th
                 back, with the same frames behind them
                 (``dropped_frames_fifo_high_water_bytes``); then four one-byte
                 frames, each released by its own event behind another bundle's
-                dropped run, sent without idle cycles
+                dropped run, sent without idle cycles; then a frame of 450 cells
+                held open, the timeouts of five bundles, four of them while
+                their last fragment arrives, during the walk of its cells, and
+                400 four-byte frames at the full ingress rate, with
+                FIFO_OVERFLOWS 0, every frame counted and
+                ``timeouts_behind_walk_fifo_high_water_bytes``
 latency         a B fragment completing a frame with E stored at every distance    R4, S5
                 from 1 to 31, with more frames stored behind it, in-order single
                 fragments of 1 to 200 bytes and in-order E fragments, each against
@@ -110,9 +115,10 @@ reorder         window full, duplicates, fragments outside the window, wrap from
                 dropped for a stored B, and frames dropped by a timeout while
                 their last fragment arrives, with fragments of one and two cells;
                 a join behind an open three-cell fragment held in the command
-                queue, behind frees that wait for the walk of a 460-cell frame,
-                while that fragment and one more close, in eight rounds that
-                put it in each queue entry
+                queue, behind frees of frames dropped while their last fragment
+                arrives during the walk of a 460-cell frame, while that fragment
+                and one more close, in eight rounds that put it in each queue
+                entry
 timeout         one lost fragment of a bundle that receives every slot             R5, S1
                 (``loss_recovery_ns``), skew after an idle period longer than the
                 timeout, an open frame timing out into hunting, a stored fragment
@@ -510,10 +516,10 @@ mlfr_sync.v:13, the egress reset's second     every run: eg_valid, eg_sof and eg
 stage not reset                               rst_n falls
 mlfr_egress.v:216, no speculative first word  throughput: a release burst slower than one eg_sof every
                                               4.0 core cycles fails the run (the mutant gives 8.00)
-mlfr_reorder.v:1257, the repair of a queued   reorder: the walk of a 460-cell frame dropped by a
-open reference stuck at 0, and inverted in    timeout while its last fragment arrives holds three more
-control logic; command_a_open inverted        such frees, the next free holds the command queue, and a
-(control); the walk's last cell not kept in   join behind an open three-cell fragment waits in it while
+mlfr_reorder.v:1257, the repair of a queued   reorder: a 460-cell frame dropped by a timeout while its
+open reference stuck at 0, and inverted in    last fragment arrives, three more such frees and one
+control logic; command_a_open inverted        more during the walk of its cells, and a join behind an
+(control); the walk's last cell not kept in   open three-cell fragment held in the command queue while
 walk_splice_last                              that fragment and one more close, in eight rounds that
                                               put the join in each queue entry; without the walk's
                                               last cell FREE_CELLS reads short after these rounds
