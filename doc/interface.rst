@@ -206,12 +206,49 @@ fragment belongs to the frame. The bound is
 14 cycles of core latency, up to 6 cycles for the FIFO's pointer
 synchronization and its read, and up to 2 cycles for the phase of eg_clk. It
 holds whatever the length of the completing fragment and however many stored
-fragments follow it. A frame made only of stored fragments, whose trigger was
-an in-order fragment that was itself dropped, is released by the drain of the
-run. It leaves at most 24 + k core cycles after that fragment's second header
-byte, where k is the number of stored fragments dropped ahead of the frame.
-Each of those fragments that spans more than one cell adds 4 cycles, and a
-first fragment of the frame that spans more than one cell adds 8.
+fragments follow it.
+
+A frame made only of stored fragments, whose trigger was an in-order fragment
+that was itself dropped, is released by the drain of the run behind k stored
+fragments dropped ahead of it. It leaves at most 27 + k + 4m + 3p + f core
+cycles after the trigger's second header byte, and 3 cycles later when the
+trigger spans more than one cell. Here m is the number of dropped fragments
+that span more than one cell, p the number of those directly followed by two
+or more dropped fragments of one cell, and f is 0 for a frame of one fragment
+of at most 8 bytes, 5 for a frame of one single-cell fragment of more bytes
+and 9 for any other frame. The bound is the sum of the stages below. Cycle
+numbers are those of the core pipeline table in the specification (section
+Core pipeline), and the sentinel row read is counted, as when the egress last
+sent a frame of another bundle.
+
+======= ======================================================================
+Cycles  Stage
+======= ======================================================================
+up to 1 in_clk edge to the next clk edge (phase of in_clk)
+2       write pointer synchronization and the FIFO's head register
+5       header parse, event and update of the trigger (cycles 0 to 4)
+2       window read of the run's first fragment (cycles 5 and 6)
+k       one drain issue for each dropped fragment
+3       issue and update of the frame's first fragment
+10      released count, egress selection, sentinel row read, and the row and
+        first word of the frame's first cell
+up to 1 wait for the next rising edge of eg_clk (phase of eg_clk)
+3       close of the trigger while the drain runs, which takes the buffer
+        manager for its row and for the return of its cell
+4m      tail read of each dropped fragment of several cells from its head row,
+        before the drain issues it
+3p      return of each such fragment that is directly followed by two or more
+        of one cell. Its last row is read for the cell count while the drops
+        behind it wait in the drop queue and hold up the drain or the frame's
+        join, and a join that comes after the egress has read the sentinel row
+        costs a second read.
+5       start of a frame whose first word is not its last, once the bundle
+        byte and three words are queued (part of f)
+4       tail read of a first fragment of several cells, or row read of each
+        further cell of a frame of several fragments (part of f)
+3       new cell, free list refill and second close row of a trigger of
+        several cells
+======= ======================================================================
 
 Link integrity
 --------------
