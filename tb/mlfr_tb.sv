@@ -1193,42 +1193,114 @@ module mlfr_tb;
       final_checks(8, 8);
     endtask
 
-    // a frame of stored fragments behind a trigger without B and k stored fragments without B, all dropped
+    // Frames of stored fragments released by the drain after a trigger without B, itself dropped, and k stored
+    // fragments without B. In the dropped run "s" is a fragment of one byte and "m" one of 65 bytes (two cells).
+    // Each case runs with the trigger's byte 2 sampled just after a rising edge of eg_clk, just after the clk edge
+    // between two of them, and at a phase drawn from the seed.
     task dropped_trigger_latency();
+      string names[9] = '{"k0_t65", "k11_m5_t8", "k25_m15", "k28_first200", "k10_t6", "k28_m3_t8_frame3",
+                          "k29_m29_t300_first200", "k4_m2_first64", "k1_first65"};
+      string runs[9] = '{"", "msmsmsmsmss", "mmmmmmmmmmmmmmmssssssssss", "ssssssssssssssssssssssssssss", "ssssssssss",
+                         "msssssssssmsssssssssmsssssss", "mmmmmmmmmmmmmmmmmmmmmmmmmmmmm", "mmss", "s"};
+      int triggers[9] = '{65, 8, 1, 1, 6, 8, 300, 1, 1};
+      int frames[9][3] = '{'{1, 0, 0}, '{1, 0, 0}, '{1, 0, 0}, '{200, 0, 0}, '{1, 0, 0}, '{1, 1, 1}, '{200, 0, 0},
+                           '{64, 0, 0}, '{65, 0, 0}};
       int x;
-      int runs[7] = '{1, 7, 28, 30, 1, 7, 1};
-      int lengths[7] = '{1, 1, 1, 1, 65, 65, 1};
-      int frame_lengths[7] = '{1, 1, 1, 1, 1, 1, 65};
-      realtime t_sof;
+      int dropped[$];
+      int frame[$];
+      int bound;
+      real clk_period;
+      real phase_ns;
       real latency;
-      real bound;
+      real worst;
+      reg_write(ADDR_REORDER_TIMEOUT, 30000);
       x = next_seq[3];
       sync_bundle(3, 3, x);
       x = seq_add(x, 1);
+      sync_bundle(4, 4);
       drain();
-      foreach (runs[i]) begin
-        for (int d = 1; d <= runs[i]; d++) send_data(3, seq_add(x, d), 0, 0, lengths[i]);
-        send_data(3, seq_add(x, runs[i] + 1), 1, 1, frame_lengths[i]);
-        drain();
-        #(mlfr_stimulus::real_range(10.0, 300.0));
-        send_data(3, x, 0, 0, 1);
-        t_sof = first_sof_after(3, last_t_header - 1.0);
-        while (t_sof < 0 && $realtime < last_t_header + 20000.0) begin
-          #(20);
-          t_sof = first_sof_after(3, last_t_header - 1.0);
-        end
-        bound = 24.0 + runs[i] + (lengths[i] > 64 ? 4 * runs[i] : 0) + (frame_lengths[i] > 64 ? 8 : 0);
-        if (t_sof < 0) fail($sformatf("no frame of bundle 3 after a dropped trigger and %0d dropped fragments", runs[i]));
-        else begin
-          latency = cycles_between(last_t_header, t_sof);
-          $display("FIGURE dropped_%0d_%0d_%0d_latency_cycles %0.2f", runs[i], lengths[i], frame_lengths[i], latency);
+      clk_period = clk_rise_times[$] - clk_rise_times[$ - 1];
+      foreach (names[i]) begin
+        dropped.delete();
+        foreach (runs[i][c]) dropped.push_back(runs[i][c] == "m" ? 65 : 1);
+        frame.delete();
+        foreach (frames[i][f]) if (frames[i][f] != 0) frame.push_back(frames[i][f]);
+        bound = dropped_trigger_bound(dropped, triggers[i], frame);
+        worst = 0;
+        for (int corner = 0; corner < 3; corner++) begin
+          phase_ns = corner == 0 ? 0.05 : corner == 1 ? clk_period + 0.05 : mlfr_stimulus::real_range(0.05, 2 * clk_period - 0.05);
+          dropped_trigger_run(x, dropped, triggers[i], frame, phase_ns, latency);
+          if (latency < 0) begin
+            fail($sformatf("no frame of bundle 3 after a dropped trigger, case %s", names[i]));
+            continue;
+          end
+          if (latency > worst) worst = latency;
           if (latency > bound + 0.001)
-            fail($sformatf("latency %0.2f core cycles for a frame of %0d bytes behind a dropped trigger and %0d dropped fragments of %0d bytes, above %0.0f", latency, frame_lengths[i], runs[i], lengths[i], bound));
+            fail($sformatf("latency %0.2f core cycles behind a dropped trigger, case %s, trigger's byte 2 %0.2f ns after eg_clk rose, above %0d",
+                           latency, names[i], phase_ns, bound));
         end
-        drain();
-        x = seq_add(x, runs[i] + 2);
+        $display("FIGURE dropped_%s_latency_cycles %0.2f", names[i], worst);
+        note($sformatf("dropped trigger, case %s: worst %0.2f core cycles, bound %0d", names[i], worst, bound));
       end
       next_seq[3] = x;
+      reg_write(ADDR_REORDER_TIMEOUT, 1000);
+    endtask
+
+    // the interface manual's bound, section Latency
+    function int dropped_trigger_bound(int dropped[$], int trigger_length, int frame[$]);
+      int bound;
+      bound = 27 + dropped.size() + (trigger_length > 64 ? 3 : 0);
+      foreach (dropped[d])
+        if (dropped[d] > 64) begin
+          bound += 4;
+          if (d + 2 < dropped.size() && dropped[d + 1] <= 64 && dropped[d + 2] <= 64) bound += 3;
+        end
+      if (frame.size() > 1 || frame[0] > 64) bound += 9;
+      else if (frame[0] > 8) bound += 5;
+      return bound;
+    endfunction
+
+    task dropped_trigger_run(ref int x, input int dropped[$], input int trigger_length, input int frame[$], input real phase_ns,
+                             output real latency);
+      realtime rise;
+      realtime t_sof;
+      real clk_period;
+      real stretch;
+      real phase_seen;
+      foreach (dropped[d]) send_data(3, seq_add(x, d + 1), 0, 0, dropped[d]);
+      foreach (frame[f]) send_data(3, seq_add(x, dropped.size() + 1 + f), f == 0, f == frame.size() - 1, frame[f]);
+      drain();
+
+      // the egress last sent a frame of another bundle, so it reads the sentinel row of bundle 3
+      send_single(4, next_seq[4], 1);
+      next_seq[4] = seq_add(next_seq[4], 1);
+      drain();
+      #(mlfr_stimulus::real_range(300.0, 1000.0));
+
+      // byte 2 of a frame sent now is sampled four in_clk periods after this edge, later by the stretch of the
+      // coming low phase, which sets its phase against eg_clk
+      @(posedge in_clk);
+      rise = $realtime;
+      clk_period = clk_rise_times[$] - clk_rise_times[$ - 1];
+      stretch = last_eg_rise + phase_ns - (rise + 8 * in_half_ns);
+      stretch -= 2 * clk_period * $floor(stretch / (2 * clk_period));
+      in_stretch_ns = stretch;
+      send_data(3, x, 0, 0, trigger_length);
+      phase_seen = last_t_header - last_eg_rise;
+      phase_seen -= 2 * clk_period * $floor(phase_seen / (2 * clk_period));
+      if (phase_seen < phase_ns - 0.01 || phase_seen > phase_ns + 0.01)
+        fail($sformatf("bench: the trigger's byte 2 is sampled %0.3f ns after eg_clk rose, not %0.3f", phase_seen, phase_ns));
+
+      t_sof = first_sof_after(3, last_t_header - 1.0);
+      while (t_sof < 0 && $realtime < last_t_header + 20000.0) begin
+        #(20);
+        t_sof = first_sof_after(3, last_t_header - 1.0);
+      end
+      // the simulated clk period, not period_ns, since the half periods round to whole picoseconds and the
+      // difference reaches 0.02 cycles over 180, above the check's tolerance at the phase corners
+      latency = t_sof < 0 ? -1.0 : (t_sof - last_t_header) / clk_period;
+      drain();
+      x = seq_add(x, dropped.size() + 1 + frame.size());
     endtask
 
     // window limits, wrap, multi-cell fragments in every order, recycled cells, two drains
