@@ -101,11 +101,12 @@ throughput      31 stored one-byte frames released by their missing fragment, th
 latency         a B fragment completing a frame with E stored at every distance    R4, S5
                 from 1 to 31, with more frames stored behind it, in-order single
                 fragments of 1 to 200 bytes and in-order E fragments, each against
-                the bound of 22 core cycles (``latency_max_cycles``); then a frame
-                of stored fragments behind a dropped trigger and 1, 7, 28 or 30
-                dropped one-cell fragments, 1 or 7 two-cell ones, or with a
-                two-cell fragment of its own, each against the manual's bound
-                for it (``dropped_*_latency_cycles``)
+                the bound of 22 core cycles (``latency_max_cycles``); then frames
+                of stored fragments behind a dropped trigger, with 0 to 29
+                dropped fragments of one or several cells, triggers of 5 to 300
+                bytes and first fragments of one or several cells, each at three
+                phases of clk against eg_clk, against the manual's bound for it
+                (``dropped_*_latency_cycles``)
 reorder         window full, duplicates, fragments outside the window, wrap from   R1, R2, R12, S3, S5
                 4095 to 0, three 500-byte fragments in all six orders, frames of
                 1, 2, 8 and 200 bytes on a recycled free list, two bundles
