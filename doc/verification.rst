@@ -437,13 +437,14 @@ bench's figures and the coverage unchanged.
 Coverage
 ~~~~~~~~
 
-``signoff run signoff/mlfr_core.toml --only coverage -j 4`` and the same run
-of ``signoff/mlfr_chip.toml``, on the working tree of the dropped-drain mend,
-counted the twelve runs together at 98.61% of lines and 97.79% of branches at
-both levels, against a bar of 90%. Nothing is excluded. The run's
-``coverage/uncovered.txt`` lists the rest, mainly the FIFO overflow path,
-which the pins cannot reach at the stated rates, since drains release or drop
-one stored fragment per core cycle (at most 124 of 256 bytes in any run), the
+``signoff run signoff/mlfr_core.toml --only bench,coverage`` and the same run
+of ``signoff/mlfr_chip.toml``, on the RTL and bench of the mended free path
+(commit 6084e62), counted the twelve runs together at 98.69% of lines and
+97.90% of branches at both levels, against a bar of 90%. Nothing is excluded.
+The run's ``coverage/uncovered.txt`` lists the rest, mainly the FIFO overflow
+path, which the pins cannot reach at the stated rates, since drains release or
+drop one stored fragment per core cycle and no free waits for a walk (at most
+124 of 256 bytes in any run), the
 test_mode arm of mlfr_reset_sync, the hello timer's saturation at 255, a
 second drop pulse for more than 126 fragments, the egress's repair of a row
 that arrives a cycle late, and a discard that the buffer manager finds to
