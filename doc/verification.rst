@@ -458,9 +458,10 @@ Mutants
 all modules, of which 26 must be caught, and 20 in control logic, of which
 14 must be caught. The first draw on the working tree caught 25 of 30 and 18
 of 20. The survivors led to the checks below, after which the same draw caught
-29 of 30 and 19 of 20. On the current RTL, ``signoff run
-signoff/mlfr_core.toml --only mutants -j 4`` (6 min 36 s) caught 29 of 30 and
-19 of 20 again, with the same two survivors. The bench runs in the rows are
+29 of 30 and 19 of 20. On the RTL and bench of the mended free path (commit
+6084e62), ``signoff run signoff/mlfr_core.toml --only mutants -j 4`` (11 min
+51 s, beside a layout run) caught 29 of 30 and 19 of 20 again, with the same
+two survivors. The bench runs in the rows are
 those of the runs table.
 
 ============================================= ==========================================================

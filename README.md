@@ -28,23 +28,32 @@ step alone. Release 1.0 is the commit tagged `v1.0`, which changes only
 documents, records and the copies of the specification's limits after the
 code of ff05fd1.
 
-Main holds release 1.0's RTL with four defects at the pins mended: the
+Main holds release 1.0's RTL with its defects at the pins mended: the
 second of two runts ended on one byte is counted in RUNT_FRAMES,
-EGRESS_RESET clears the egress outputs on a rising edge of eg_clk, and drains
-drop stored fragments at one a cycle without a chain walk, so that the
-ingress FIFO no longer overflows at the stated rates and joins of released
-frames no longer wait behind drops. Each case has its test in the bench, seen
-to fail on 1.0's RTL. The flow now writes each level's SPEF at slow, typical
-and fast with sign-off's RC, and the views, flat timing and clock report read
-their own corner's file. This RTL has no signed-off layout yet. In run r28
-(runs/runs.rst) it was taken through global route: overflow 58 tracks inside
-the SRAMs and 195 outside, within the flow's bounds, and slow setup
--0.281 ns after the stage's repair (1.0's RTL in the same flow: -0.393 ns).
-An earlier state of the drain mend overflowed 117 tracks inside the SRAMs at
-the right mouth of the middle data channel and stopped there. Detailed
-routing, the ECO rounds, the chip and sign-off at every level are the next
-run. Every layout figure below is release 1.0's, of the old RTL, and its
-views, flat timing and clock report were on typical wires at every corner.
+EGRESS_RESET clears the egress outputs on a rising edge of eg_clk, drains
+drop stored fragments at one a cycle without a chain walk, and every free is
+appended to the buffer manager's pending list at once, also one that ends at
+the fragment still arriving, so that no free waits for a walk. The ingress
+FIFO therefore no longer overflows at the stated rates (at most 124 of 256
+bytes in any bench run, 1 byte behind five timeouts during the walk of a
+dropped 450-cell frame), and joins of released frames no longer wait behind
+drops. The interface manual's bound for a frame drained behind a dropped
+trigger is derived from the RTL, and the latency run checks it at the phase
+corners. Each case has its test in the bench, seen to fail on the RTL before
+its mend. On that RTL and bench (commit 6084e62) the bench passes its twelve
+runs at both levels, coverage is 98.69% of lines and 97.90% of branches, and
+the block's mutants are caught 29 of 30 and 19 of 20. The flow writes each
+level's SPEF at slow, typical and fast with sign-off's RC, and the views,
+flat timing and clock report read their own corner's file.
+
+This RTL has no signed-off layout yet. Record r30 (runs/runs.rst) is its
+build, not finished: it gives the stages that ran and their figures. Earlier
+states of the mend were taken through global route (r28) and through the
+first routed ECO round (r29, lost with its machine). Detailed routing, the
+ECO rounds, the chip and sign-off at every level of the current RTL are the
+next run. Every layout figure below is release 1.0's, of the old RTL, and
+its views, flat timing and clock report were on typical wires at every
+corner.
 
 The scripts of a clock ECO on release 1.0's block (level mlfr_core_eco1,
 record r27) stay in the tree outside the build. They run at commit effbe0b.
@@ -102,8 +111,9 @@ Closed in release 1.0:
 
 Open:
 
-- The layout of the mended RTL from detailed routing on, the chip on it, and
-  `signoff run` at both levels (record r28 ends at global route).
+- The layout of the mended RTL to GDS, the chip on it, and `signoff run` at
+  both levels with the project's checks (record r30 gives the stage that its
+  build reached).
 - Clock skew at the slow corner, 0.695 ns on typical wires and 0.739 ns with
   the slow corner's parasitics (r27) against 0.6 ns, missed after three
   attempts (tb/pending row `clock-report`; cause in the limitations
