@@ -46,8 +46,11 @@ the block's mutants are caught 29 of 30 and 19 of 20. The flow writes each
 level's SPEF at slow, typical and fast with sign-off's RC, and the views,
 flat timing and clock report read their own corner's file.
 
-This RTL has no signed-off layout yet. Record r30 (runs/runs.rst) is its
-build, not finished: it gives the stages that ran and their figures. Earlier
+This RTL has no signed-off layout yet. Its build (record r30 in
+runs/runs.rst) was stopped after global route, with overflow of 23 tracks
+inside the SRAMs and 105 outside but slow setup at -0.758 ns, because the
+clock tree stage's setup repair put a chain of 20 sg13g2_buf_1 cells on the
+worst path (queue_read of the reorder to the packer's free registers). Earlier
 states of the mend were taken through global route (r28) and through the
 first routed ECO round (r29, lost with its machine). Detailed routing, the
 ECO rounds, the chip and sign-off at every level of the current RTL are the
@@ -112,8 +115,9 @@ Closed in release 1.0:
 Open:
 
 - The layout of the mended RTL to GDS, the chip on it, and `signoff run` at
-  both levels with the project's checks (record r30 gives the stage that its
-  build reached).
+  both levels with the project's checks. Record r30 ends at global route;
+  the buffer chain from the clock tree stage's setup repair is to be removed
+  at its cause before detailed routing.
 - Clock skew at the slow corner, 0.695 ns on typical wires and 0.739 ns with
   the slow corner's parasitics (r27) against 0.6 ns, missed after three
   attempts (tb/pending row `clock-report`; cause in the limitations
