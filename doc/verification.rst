@@ -528,46 +528,47 @@ walk_splice_last                              that fragment and one more close, 
                                               last cell FREE_CELLS reads short after these rounds
 ============================================= ==========================================================
 
-On the current RTL, ``signoff run signoff/mlfr_chip.toml --only mutants -j 3``
-(13 min 4 s) caught 26 of 30 and 17 of 20 in control logic, and the seven
-survivors that remain at the chip level follow.
+On the RTL of the mended free path with the bench of commit 3bf48cd, ``signoff
+run signoff/mlfr_chip.toml --only mutants -j 3`` (24 min 33 s, beside a layout
+run) caught 25 of 30, below the bar of 26, and 16 of 20 in control logic, so
+the chip's mutant check fails. The three survivors added by the mend are the
+first three rows below. Before it, frees whose last fragment was still
+arriving waited in the reorder's command queue behind a walk, so the reorder
+run's held join case closed such a fragment under a queued free. Now every
+free leaves the queue within a few cycles, and no run closes a fragment of
+several cells while a free that names it waits there. A test that does is
+the next work. The other survivors at the chip level follow them.
 
 ================================================= ======================================================
 Survivor                                          Why it stays
 ================================================= ======================================================
+mlfr_reorder.v:1257, the queue's repair of an     No run closes a fragment of several cells while a free
+open reference stuck at 0                         that names it as its last waits in the command queue.
+                                                  The free then reaches the buffer manager with the
+                                                  fragment's head for its tail, and the fragment's other
+                                                  cells are never returned.
+mlfr_reorder.v:1257, the same term inverted       As above.
+(control)
+mlfr_reorder.v:556, ``command_a_open`` inverted   As above, for the open flag of a timeout's free that
+(control)                                         the repair in the queue reads.
 mlfr_spi.v:138, acknowledge_synced stuck at 1 in  Every second read loads the read buffer one spi_sclk
 the read buffer's load                            edge later, which the hand-off's margin of about 157 ns
                                                   absorbs (control and periphery units, Timing budget).
 mlfr_sram_512x64.v:15, read enabled during writes The macro then writes through to its output, but the
                                                   buffer manager registers a word the cycle after its
                                                   read, before a write can reach the output.
-mlfr_buffer_manager.v:285, the cut inverted in    The reorder never issues a cut, so open_cut is always
+mlfr_buffer_manager.v:284, the cut inverted in    The reorder never issues a cut, so open_cut is always
 open_cut                                          low in the design. The mutant raises it for commands on
                                                   the open fragment, where a join takes precedence and a
                                                   free or discard drops the fragment anyway.
-mlfr_buffer_manager.v:199, ``!walk_splice_valid`` A walk starts only with no splice pending and its end
+mlfr_buffer_manager.v:198, ``!walk_splice_valid`` A walk starts only with no splice pending and its end
 stuck at 1                                        sets the splice as it clears the walk, so the two are
                                                   never set together and the term is redundant.
-mlfr_buffer_manager.v:473, ``!append_stop``       The pending list then also waits while the append
-stuck at 1 in the pending list's load (control)   register holds a free that stops at the open fragment.
-                                                  Such a free moves on to the walk queue one cycle after
-                                                  it is taken whenever the queue has room, so the two
-                                                  meet only when it is taken in the cycle of a walk's
-                                                  splice, with the walk queue empty and a free of a
-                                                  closed chain appended during that walk. The mutant
-                                                  then walks the stopping free first, as the design does
-                                                  when that free is taken a cycle earlier, but starts
-                                                  that walk one cycle later than there. At the pins this
-                                                  can move a rise of FREE_CELLS, or the first cell free
-                                                  for a fragment at a full buffer, by about one core
-                                                  cycle against a command whose cycle the specification
-                                                  leaves open. A bench variant that met the case three
-                                                  times in 48 rounds of timeouts on three bundles passed
-                                                  with the mutant.
 mlfr_ingress_fifo.v:57, full stuck at 1 in the    The close entry follows only a FIFO overflow, which the
 close entry's write (control)                     pins cannot reach at the stated rates: drains release or
-                                                  drop one stored fragment per core cycle, and no run
-                                                  fills the FIFO above 124 of 256 bytes.
+                                                  drop one stored fragment per core cycle, no free waits
+                                                  for a walk, and no run fills the FIFO above 124 of 256
+                                                  bytes.
 mlfr_egress.v:590, the hold of a speculative word The hold is needed only when a speculative word
 stuck at 0 (control)                              returns before its row, which no run provokes; those
                                                   lines are not covered.
