@@ -53,6 +53,13 @@ timing of the chip with the block's netlist under it has no negative slack
 (r26: func slow setup +0.189 ns and hold +0.088 ns, fast hold +0.024 ns in
 func and shift).
 
+On the current RTL the chip's mutant check fails: ``signoff run
+signoff/mlfr_chip.toml --only mutants -j 3`` caught 25 of 30 mutants against
+a bar of 26 (16 of 20 in control logic). Three survivors sit in the reorder's
+repair of a queued command whose fragment closes while it waits, which no
+run reaches since frees no longer wait behind a walk (verification document,
+section Mutants).
+
 Testbench
 ---------
 

@@ -114,6 +114,11 @@ Closed in release 1.0:
 
 Open:
 
+- The chip level's mutant check on the mended free path: 25 of 30 caught
+  against a bar of 26, because no run closes a fragment of several cells
+  while a free that names it waits in the reorder's command queue
+  (verification document, section Mutants). A test of that case is the
+  next work.
 - The layout of the mended RTL to GDS, the chip on it, and `signoff run` at
   both levels with the project's checks. Record r30 ends at global route;
   the buffer chain from the clock tree stage's setup repair is to be removed
