@@ -196,5 +196,6 @@ seven hours, its sign-off part about 2.2 hours, and `make release` five
 minutes (record r26). Build output goes to `build/`, which is never
 committed.
 
-`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of 5565b6a
-in 537 s. The later commit changes only records and documents.
+`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of 9a486b5
+in 1,793 s, beside other simulation runs on the same machine. The later
+commits change only documents.
