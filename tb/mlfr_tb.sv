@@ -865,14 +865,19 @@ module mlfr_tb;
       return (t_to - t_from) / period_ns;
     endfunction
 
-    task check_latency(int b, realtime t_header, ref real worst, input string what);
-      realtime t_sof;
-      real latency;
+    // first eg_sof of bundle b after a header, waiting up to 20 us for it
+    task wait_first_sof(int b, realtime t_header, output realtime t_sof);
       t_sof = first_sof_after(b, t_header - 1.0);
       while (t_sof < 0 && $realtime < t_header + 20000.0) begin
         #(20);
         t_sof = first_sof_after(b, t_header - 1.0);
       end
+    endtask
+
+    task check_latency(int b, realtime t_header, ref real worst, input string what);
+      realtime t_sof;
+      real latency;
+      wait_first_sof(b, t_header, t_sof);
       if (t_sof < 0) begin
         fail($sformatf("no frame of bundle %0d after %s", b, what));
         return;
@@ -1373,11 +1378,7 @@ module mlfr_tb;
       if (phase_seen < phase_ns - 0.01 || phase_seen > phase_ns + 0.01)
         fail($sformatf("bench: the trigger's byte 2 is sampled %0.3f ns after eg_clk rose, not %0.3f", phase_seen, phase_ns));
 
-      t_sof = first_sof_after(3, last_t_header - 1.0);
-      while (t_sof < 0 && $realtime < last_t_header + 20000.0) begin
-        #(20);
-        t_sof = first_sof_after(3, last_t_header - 1.0);
-      end
+      wait_first_sof(3, last_t_header, t_sof);
       // the simulated clk period, not period_ns, since the half periods round to whole picoseconds and the
       // difference reaches 0.02 cycles over 180, above the check's tolerance at the phase corners
       latency = t_sof < 0 ? -1.0 : (t_sof - last_t_header) / clk_period;
