@@ -1656,6 +1656,36 @@ module mlfr_tb;
       check_free_cells(FREE_CELLS_RESET);
     endtask
 
+    // Seven frames of six one-byte fragments, sent in turn, and a frame whose last fragment of several cells still
+    // arrives, on eight bundles, time out in or near the same tick of 32 cycles. The frees reach the command queue
+    // faster than the buffer manager appends them while it walks the cells of the first, so the free of the open
+    // frame waits in the queue. Each round lengthens the arriving fragment by a byte, so that its close moves
+    // across that wait.
+    task timeouts_queued_at_close();
+      int x;
+      int value;
+      note("frees of eight bundles fired together while the last of them still receives a fragment, 160 to 219 bytes");
+      settle();
+      configure_timing(31, 12);
+      for (int b = 0; b < 8; b++) sync_bundle(b, b);
+      settle();
+      for (int length = 160; length < 220; length++) begin
+        for (int k = 0; k < 6; k++)
+          for (int b = 0; b < 7; b++) send_data(b, seq_add(next_seq[b], k), k == 0, 0, 1);
+        for (int b = 0; b < 7; b++) next_seq[b] = seq_add(next_seq[b], 6);
+        x = next_seq[7];
+        send_data(7, x, 1, 0, 1);
+        send_data(7, seq_add(x, 1), 0, 0, length);
+        next_seq[7] = seq_add(x, 2);
+        settle();
+        reg_read(ADDR_FREE_CELLS, value);
+        if (value != model.free_cells())
+          fail($sformatf("FREE_CELLS reads %0d after the timeout of a frame whose last fragment had %0d bytes, expected %0d", value, length, model.free_cells()));
+        for (int b = 0; b < 8; b++) if (model.bundle_state[b].hunting) next_seq[b] = mlfr_stimulus::range(0, 4095);
+      end
+      configure_timing(9, 60);
+    endtask
+
     task test_open_join();
       bring_up(8, 9, 1000);
       open_join_held();
@@ -1757,6 +1787,8 @@ module mlfr_tb;
       settle();
       send_single(4, seq_add(x, 5), 2);
       drain();
+
+      timeouts_queued_at_close();
 
       note("a link removed in mid-frame: the partial frame goes at the timeout");
       reg_write(ADDR_LINK_CONFIG + 7, 'h8006);
