@@ -54,7 +54,7 @@ $(CORE_BUILD)/gpl.checked: $(CORE_BUILD)/gpl.odb $(CORE_FLOW)/check_sdc.tcl $(CO
 $(CORE_BUILD)/place.odb: $(CORE_BUILD)/gpl.checked $(CORE_FLOW)/place.tcl
 	$(call core_run,place,openroad -no_init -exit $(CORE_FLOW)/place.tcl)
 
-$(CORE_BUILD)/cts.odb: $(CORE_BUILD)/place.odb $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/clock_tree.tcl $(CORE_FLOW)/clock_balance.tcl $(CORE_FLOW)/settings_route.tcl
+$(CORE_BUILD)/cts.odb: $(CORE_BUILD)/place.odb $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/rebuffer_chains.tcl $(CORE_FLOW)/clock_tree.tcl $(CORE_FLOW)/clock_balance.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,cts,openroad -no_init -exit $(CORE_FLOW)/cts.tcl)
 
 # hold at the fast corner, then at the slow one, each mode in a session of its own
@@ -67,7 +67,7 @@ $(eval $(call core_hold,fast,shift,hold_fast_func.odb,hold_fast_shift.odb))
 $(eval $(call core_hold,slow,func,hold_fast_shift.odb,hold_slow_func.odb))
 $(eval $(call core_hold,slow,shift,hold_slow_func.odb,hold.odb))
 
-$(CORE_BUILD)/grt.odb: $(CORE_BUILD)/hold.odb $(CORE_FLOW)/grt.tcl $(CORE_FLOW)/clock_balance.tcl $(CORE_FLOW)/settings_route.tcl
+$(CORE_BUILD)/grt.odb: $(CORE_BUILD)/hold.odb $(CORE_FLOW)/grt.tcl $(CORE_FLOW)/rebuffer_chains.tcl $(CORE_FLOW)/clock_balance.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,grt,openroad -no_init -exit $(CORE_FLOW)/grt.tcl)
 
 $(CORE_BUILD)/route.odb: $(CORE_BUILD)/grt.odb $(CORE_FLOW)/drt.tcl $(CORE_FLOW)/settings_route.tcl

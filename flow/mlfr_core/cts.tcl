@@ -1,6 +1,7 @@
 source flow/common/open.tcl
 source flow/mlfr_core/settings.tcl
 source flow/mlfr_core/settings_route.tcl
+source flow/mlfr_core/rebuffer_chains.tcl
 set started [clock seconds]
 set_thread_count $flow_threads
 
@@ -85,9 +86,14 @@ report_clock_skew -digits 3 > $reports/cts_tree_skew.txt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# setup first, then hold at both corners with a small margin, then setup again where hold cells cost it
+# setup first (rebuffer chains removed and repaired again without buffering), then hold at both corners with a
+# small margin, then setup again where hold cells cost it
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+if {[remove_rebuffer_chains $reports/cts_rebuffer_chains.txt]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone"
+}
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone"
 detailed_placement
