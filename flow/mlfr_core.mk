@@ -67,7 +67,7 @@ $(eval $(call core_hold,fast,shift,hold_fast_func.odb,hold_fast_shift.odb))
 $(eval $(call core_hold,slow,func,hold_fast_shift.odb,hold_slow_func.odb))
 $(eval $(call core_hold,slow,shift,hold_slow_func.odb,hold.odb))
 
-$(CORE_BUILD)/grt.odb: $(CORE_BUILD)/hold.odb $(CORE_FLOW)/grt.tcl $(CORE_FLOW)/rebuffer_chains.tcl $(CORE_FLOW)/clock_balance.tcl $(CORE_FLOW)/settings_route.tcl
+$(CORE_BUILD)/grt.odb: $(CORE_BUILD)/hold.odb $(CORE_FLOW)/grt.tcl $(CORE_FLOW)/clock_balance.tcl $(CORE_FLOW)/settings_route.tcl
 	$(call core_run,grt,openroad -no_init -exit $(CORE_FLOW)/grt.tcl)
 
 $(CORE_BUILD)/route.odb: $(CORE_BUILD)/grt.odb $(CORE_FLOW)/drt.tcl $(CORE_FLOW)/settings_route.tcl

@@ -1,7 +1,6 @@
 source flow/common/open.tcl
 source flow/mlfr_core/settings.tcl
 source flow/mlfr_core/settings_route.tcl
-source flow/mlfr_core/rebuffer_chains.tcl
 set started [clock seconds]
 set_thread_count $flow_threads
 
@@ -80,24 +79,16 @@ estimate_parasitics -placement
 
 # repair on global-route parasitics. Nets that cross the data column or leave the channels are detoured
 # round the SRAMs, and the placement estimate left single gates driving them (up to 0.2 pF and 5 ns of slew).
-# The resizer reroutes each net it changes, and one incremental pass follows the legalised cells.
+# The resizer reroutes each net it changes, and one incremental pass follows the legalised cells. The setup
+# repair does not buffer: its buffering strung chains of rebuffer cells (144 of 293 in record r30), and
+# remove_buffers on global routes crashed the router (signal 11 in GlobalRouter::removeNet).
 estimate_parasitics -global_routing
 report_corner_slack $reports/grt_unrepaired.txt {slow fast}
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone"
 global_route -start_incremental -allow_congestion
-set removed_chains [remove_rebuffer_chains $reports/grt_rebuffer_chains.txt]
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_incremental.rpt
-# with chains removed, a second repair only sizes, swaps and clones, and its cells are legalised in the same way
-if {$removed_chains} {
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone"
-    global_route -start_incremental -allow_congestion
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_incremental_second.rpt
-}
 
 # diodes where the global routes break the antenna ratio; each round reroutes the nets it touched
 repair_antennas sg13g2_antennanp -iterations $grt_antenna_iterations -ratio_margin $grt_antenna_margin -allow_congestion
