@@ -3216,6 +3216,24 @@ module mlfr_tb;
         drain();
         check_free_cells(FREE_CELLS_RESET);
       end
+
+      // The reorder joins a fragment that completes a stored frame to that frame about nine cycles after its header,
+      // which is when a fragment of four bytes closes. The join is then written into the closed row as the egress
+      // asks for that row, so the fragment's only word is read ahead of its row and must be held until the row comes.
+      note("(l) a stored frame released by a fragment of four bytes whose join comes as it closes, at 8 in_clk phases");
+      settle();
+      configure_timing(9, 1000);
+      sync_bundle(5, 5);
+      drain();
+      for (int trial = 0; trial < 8; trial++) begin
+        x = next_seq[5];
+        send_single(5, seq_add(x, 1), 1);
+        send_single(5, x, 4);
+        next_seq[5] = seq_add(x, 2);
+        drain();
+        repeat (trial) @(posedge in_clk);
+      end
+      check_free_cells(FREE_CELLS_RESET);
       final_checks(32, 32);
     endtask
 
