@@ -1523,14 +1523,14 @@ module mlfr_tb;
     endtask
 
     // A frame of 460 fragments is dropped by a timeout while its last fragment arrives, then three more such
-    // frames and one more free follow during the walk of its cells, and a join behind an open fragment of three
-    // cells must reach that fragment's tail. Each round pushes 471 commands, so over eight rounds the join sits in
-    // each of the eight queue entries once. The last round's walk returns its cells about 1,400 cycles after the
-    // drop, so the free list is read 2,000 cycles after the open fragment began.
+    // frames and one more free follow, and a join behind an open fragment of three cells must reach that
+    // fragment's tail. The frees no longer hold the command queue, so the join is taken while the fragment is
+    // still open and the buffer manager's join record carries it. The free list is read 2,000 cycles after the
+    // open fragment began, after the background walk of the dropped cells.
     task held_join_behind_frees();
       int x;
       realtime t_first;
-      note("a join behind an open fragment held in the command queue behind frees of open frames, eight rounds");
+      note("a join behind an open fragment, after frees of open frames, eight rounds");
       model.advance($realtime);
       foreach (next_seq[b]) if (!model.bundle_state[b].hunting) next_seq[b] = model.bundle_state[b].expected;
       settle();
@@ -1623,10 +1623,9 @@ module mlfr_tb;
     endtask
 
     // A stored fragment drained behind a fragment that is still arriving is joined to that fragment's head,
-    // and the join must move to its tail when it closes. Five dropped frames ahead of it fill the walk queue,
-    // the first with 155 cells, so the join waits in the command queue until after the close of the
-    // three-cell fragment and of a short one behind it. Each round issues 167 commands, so eight rounds hold
-    // the join in each of the queue's eight entries.
+    // and the join must reach its tail when it closes. Five dropped frames go ahead of it, the first with 155
+    // cells. Their frees no longer hold the command queue, so the join is taken while the three-cell fragment
+    // is still open, and the close of a short fragment behind it follows.
     task open_join_held();
       int dropped[5] = '{0, 1, 2, 4, 5};
       model.advance($realtime);
@@ -1634,7 +1633,7 @@ module mlfr_tb;
       for (int b = 0; b < 7; b++) sync_bundle(b, b);
       drain();
 
-      note("a drained join behind an open fragment of three cells, held in the command queue past its close");
+      note("a drained join behind an open fragment of three cells, after five dropped frames");
       for (int round = 0; round < 8; round++) begin
         for (int d = 0; d < 155; d++) send_data(0, seq_add(next_seq[0], d), d == 0, 0, 1);
         next_seq[0] = seq_add(next_seq[0], 154);
