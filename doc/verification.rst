@@ -115,16 +115,17 @@ reorder         window full, duplicates, fragments outside the window, wrap from
                 fragment; a B trigger, a drained B fragment and an open frame
                 dropped for a stored B, and frames dropped by a timeout while
                 their last fragment arrives, with fragments of one and two cells;
-                a join behind an open three-cell fragment held in the command
-                queue, behind frees of frames dropped while their last fragment
-                arrives during the walk of a 460-cell frame, while that fragment
-                and one more close, in eight rounds that put it in each queue
-                entry
+                a join behind an open three-cell fragment after frees of frames
+                dropped while their last fragment arrives, one of them of 460
+                cells, in eight rounds
 timeout         one lost fragment of a bundle that receives every slot             R5, S1
                 (``loss_recovery_ns``), skew after an idle period longer than the
                 timeout, an open frame timing out into hunting, a stored fragment
                 released by the timeout with the late one dropped, a link removed
-                in mid-frame and its partial frame dropped
+                in mid-frame and its partial frame dropped, frees of eight
+                bundles timed out together while the last fragment of one (160
+                to 219 bytes over 60 rounds) still arrives, FREE_CELLS read after
+                each round
 errors          in_err on early, completing and stored fragments, runts, a runt of S2
                 one and of two bytes each cut by a one-byte frame (RUNT_FRAMES
                 up by 2), bad link numbers, disabled and down links, in_sof
@@ -179,7 +180,10 @@ cases           (a) fragment 101 before 100 after an idle period, (b) an errored
                 stored frames drained behind a 600-byte frame, its timeout timed
                 on irq_n from the run's trigger (``run_timeout_cycles``), (k)
                 frames of two fragments of 10 to 12 cells timed out while they
-                arrive, at 1 to 4 in_clk cycles a byte
+                arrive, at 1 to 4 in_clk cycles a byte, (l) a stored one-byte
+                frame released by a four-byte fragment whose join is written
+                into its row as the egress first reads that row, at 8 in_clk
+                phases
 mixed           150 steps of random traffic with LIP running: frames of one to six
                 fragments in random order, lost and repeated fragments, in_err,
                 runts, bad links, idle cycles inside frames, register reads and
