@@ -55,10 +55,12 @@ func and shift).
 
 On the current RTL the chip's mutant check fails: ``signoff run
 signoff/mlfr_chip.toml --only mutants -j 3`` caught 25 of 30 mutants against
-a bar of 26 (16 of 20 in control logic). Three survivors sit in the reorder's
-repair of a queued command whose fragment closes while it waits, which no
-run reaches since frees no longer wait behind a walk (verification document,
-section Mutants).
+a bar of 26 (17 of 20 in control logic). Two survivors sit in the reorder
+queue's repair of an open join whose fragment closes while it waits, which
+no run reaches since the queue is never blocked for more than two cycles.
+The others are argued unreachable at the pins (verification document,
+section Mutants). The same repair is skipped for a close that an event hides
+in the same cycle, a case no run meets.
 
 Testbench
 ---------

@@ -523,60 +523,74 @@ mlfr_sync.v:13, the egress reset's second     every run: eg_valid, eg_sof and eg
 stage not reset                               rst_n falls
 mlfr_egress.v:216, no speculative first word  throughput: a release burst slower than one eg_sof every
                                               4.0 core cycles fails the run (the mutant gives 8.00)
-mlfr_reorder.v:1257, the repair of a queued   reorder: a 460-cell frame dropped by a timeout while its
-open reference stuck at 0, and inverted in    last fragment arrives, three more such frees and one
-control logic; command_a_open inverted        more during the walk of its cells, and a join behind an
-(control); the walk's last cell not kept in   open three-cell fragment held in the command queue while
-walk_splice_last                              that fragment and one more close, in eight rounds that
-                                              put the join in each queue entry; without the walk's
-                                              last cell FREE_CELLS reads short after these rounds
+mlfr_reorder.v:556, ``command_a_open``        timeout: frees of eight bundles timed out together while
+inverted (control)                            the last fragment of one, 160 to 219 bytes, still
+                                              arrives, so that its free waits in the command queue at
+                                              the close; FREE_CELLS is read after each of 60 rounds
+the walk's last cell not kept in              reorder: a 460-cell frame dropped by a timeout while its
+walk_splice_last                              last fragment arrives; without the walk's last cell
+                                              FREE_CELLS reads short after the rounds
+mlfr_egress.v:590, the hold of a speculative  cases (l): a stored one-byte frame released by a
+word stuck at 0 (control)                     four-byte fragment, whose join is written into its row
+                                              as the egress first reads that row, at 8 in_clk phases
+                                              (the hold is reached in 4 of 8 trials at seed 1)
 ============================================= ==========================================================
 
-On the RTL of the mended free path with the bench of commit 3bf48cd, ``signoff
-run signoff/mlfr_chip.toml --only mutants -j 3`` (24 min 33 s, beside a layout
-run) caught 25 of 30, below the bar of 26, and 16 of 20 in control logic, so
-the chip's mutant check fails. The three survivors added by the mend are the
-first three rows below. Before it, frees whose last fragment was still
-arriving waited in the reorder's command queue behind a walk, so the reorder
-run's held join case closed such a fragment under a queued free. Now every
-free leaves the queue within a few cycles, and no run closes a fragment of
-several cells while a free that names it waits there. A test that does is
-the next work. The other survivors at the chip level follow them.
+On the current RTL and bench (commit c0e3801), ``signoff run
+signoff/mlfr_chip.toml --only mutants -j 3`` (21 min, beside a layout run)
+caught 25 of 30, below the bar of 26, and 17 of 20 in control logic, so the
+chip's mutant check fails. The mended free path removed the case that caught
+the queue's repair of an open join: frees no longer wait behind a walk, so the
+command queue is never blocked long enough for an open join to sit in it at
+its fragment's close. Probes of every run saw the queue blocked for at most two
+cycles in a row, closes at least four cycles apart, and no open join in the
+queue at a close. The timeout run's frees at a close reach the same repair for
+frees (a copy with the whole repair removed fails it with FREE_CELLS 476), but
+not for joins. The survivors follow.
 
 ================================================= ======================================================
 Survivor                                          Why it stays
 ================================================= ======================================================
-mlfr_reorder.v:1257, the queue's repair of an     No run closes a fragment of several cells while a free
-open reference stuck at 0                         that names it as its last waits in the command queue.
-                                                  The free then reaches the buffer manager with the
-                                                  fragment's head for its tail, and the fragment's other
-                                                  cells are never returned.
-mlfr_reorder.v:1257, the same term inverted       As above.
-(control)
-mlfr_reorder.v:556, ``command_a_open`` inverted   As above, for the open flag of a timeout's free that
-(control)                                         the repair in the queue reads.
+mlfr_reorder.v:1257, the queue's repair of an     A join whose first names an open fragment of several
+open join stuck at 0, in queue_first only         cells would have to wait in the command queue across
+                                                  that fragment's close and across the close of another
+                                                  fragment, since until then the buffer manager's record
+                                                  of the last closed fragment gives the same tail. No
+                                                  run blocks the queue for that long, and no stimulus
+                                                  that does was found.
+mlfr_reorder.v:1257, the same term inverted       As above: the inverted term changes only a queued open
+(control)                                         join on its second or later cell, and one cycle after
+                                                  a close it writes the right tail itself.
 mlfr_spi.v:138, acknowledge_synced stuck at 1 in  Every second read loads the read buffer one spi_sclk
 the read buffer's load                            edge later, which the hand-off's margin of about 157 ns
                                                   absorbs (control and periphery units, Timing budget).
 mlfr_sram_512x64.v:15, read enabled during writes The macro then writes through to its output, but the
                                                   buffer manager registers a word the cycle after its
                                                   read, before a write can reach the output.
-mlfr_buffer_manager.v:284, the cut inverted in    The reorder never issues a cut, so open_cut is always
-open_cut                                          low in the design. The mutant raises it for commands on
-                                                  the open fragment, where a join takes precedence and a
-                                                  free or discard drops the fragment anyway.
+mlfr_buffer_manager.v:284, the cut inverted in    The reorder never issues a cut. The mutant raises
+open_cut                                          open_cut for a free or discard of the open fragment,
+                                                  which the packer then writes into the fragment's tail
+                                                  row as a late cut two cycles after the command. The
+                                                  splice that links that cell onward cannot come before
+                                                  the third cycle, so the cut is always overwritten. A
+                                                  probe of the mutant counted 157 such late cuts over
+                                                  seeds 1 to 3, each two cycles after its command, and
+                                                  every run passed.
 mlfr_buffer_manager.v:198, ``!walk_splice_valid`` A walk starts only with no splice pending and its end
 stuck at 1                                        sets the splice as it clears the walk, so the two are
                                                   never set together and the term is redundant.
 mlfr_ingress_fifo.v:57, full stuck at 1 in the    The close entry follows only a FIFO overflow, which the
 close entry's write (control)                     pins cannot reach at the stated rates: drains release or
-                                                  drop one stored fragment per core cycle, no free waits
-                                                  for a walk, and no run fills the FIFO above 124 of 256
-                                                  bytes.
-mlfr_egress.v:590, the hold of a speculative word The hold is needed only when a speculative word
-stuck at 0 (control)                              returns before its row, which no run provokes; those
-                                                  lines are not covered.
+                                                  drop one stored fragment per core cycle, and no run
+                                                  fills the FIFO above 124 of 256 bytes.
 ================================================= ======================================================
+
+The queue repairs only closes that no event hides (``close_now`` is low when
+a close and an event come in the same cycle). An open join that waited in the
+queue across such a close would keep the fragment's head and depend on the
+buffer manager's last-closed record. No run meets it (a probe counted no open
+queue entry at such a close), so it is listed as a weakness and not as a
+tested case.
 
 Scan shift and four-state simulations
 -------------------------------------

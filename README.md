@@ -40,23 +40,23 @@ dropped 450-cell frame), and joins of released frames no longer wait behind
 drops. The interface manual's bound for a frame drained behind a dropped
 trigger is derived from the RTL, and the latency run checks it at the phase
 corners. Each case has its test in the bench, seen to fail on the RTL before
-its mend. On that RTL and bench (commit 6084e62) the bench passes its twelve
-runs at both levels, coverage is 98.69% of lines and 97.90% of branches, and
+its mend. With the bench of commit c0e3801 every run passes at both levels
+(17 of 17 items). On the RTL and bench of commit 6084e62 the bench passed its
+twelve runs at both levels, coverage is 98.69% of lines and 97.90% of branches, and
 the block's mutants are caught 29 of 30 and 19 of 20. The flow writes each
 level's SPEF at slow, typical and fast with sign-off's RC, and the views,
 flat timing and clock report read their own corner's file.
 
-This RTL has no signed-off layout yet. Its build (record r30 in
-runs/runs.rst) was stopped after global route, with overflow of 23 tracks
-inside the SRAMs and 105 outside but slow setup at -0.758 ns, because the
-clock tree stage's setup repair put a chain of 20 sg13g2_buf_1 cells on the
-worst path (queue_read of the reorder to the packer's free registers). Earlier
-states of the mend were taken through global route (r28) and through the
-first routed ECO round (r29, lost with its machine). Detailed routing, the
-ECO rounds, the chip and sign-off at every level of the current RTL are the
-next run. Every layout figure below is release 1.0's, of the old RTL, and
-its views, flat timing and clock report were on typical wires at every
-corner.
+This RTL has no signed-off layout yet. Its latest build (record r31 in
+runs/runs.rst, flow of commit 4f26530) removes the chains of rebuffer cells
+that the setup repair strung after the clock tree, and the global route
+stage's repair no longer buffers. It was routed with no violations and
+stopped in the first ECO round, after that round's repair sessions had taken
+slow setup from -0.982 ns to -0.395 ns (the worst paths from the reorder's
+s4_stored to its stored_mask). The later ECO rounds, the chip and sign-off at
+every level of the current RTL are the next run. Every layout figure below is
+release 1.0's, of the old RTL, and its views, flat timing and clock report
+were on typical wires at every corner.
 
 The scripts of a clock ECO on release 1.0's block (level mlfr_core_eco1,
 record r27) stay in the tree outside the build. They run at commit effbe0b.
@@ -114,15 +114,14 @@ Closed in release 1.0:
 
 Open:
 
-- The chip level's mutant check on the mended free path: 25 of 30 caught
-  against a bar of 26, because no run closes a fragment of several cells
-  while a free that names it waits in the reorder's command queue
-  (verification document, section Mutants). A test of that case is the
-  next work.
+- The chip level's mutant check: 25 of 30 caught against a bar of 26 (17
+  of 20 in control logic). Two survivors sit in the reorder queue's repair of
+  an open join, which no run reaches since the queue is never blocked for
+  more than two cycles; the others are argued unreachable (verification
+  document, section Mutants).
 - The layout of the mended RTL to GDS, the chip on it, and `signoff run` at
-  both levels with the project's checks. Record r30 ends at global route;
-  the buffer chain from the clock tree stage's setup repair is to be removed
-  at its cause before detailed routing.
+  both levels with the project's checks. Record r31 ends in the first routed
+  ECO round at -0.395 ns slow setup.
 - Clock skew at the slow corner, 0.695 ns on typical wires and 0.739 ns with
   the slow corner's parasitics (r27) against 0.6 ns, missed after three
   attempts (tb/pending row `clock-report`; cause in the limitations
@@ -196,6 +195,6 @@ seven hours, its sign-off part about 2.2 hours, and `make release` five
 minutes (record r26). Build output goes to `build/`, which is never
 committed.
 
-`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of 9a486b5
-in 1,793 s, beside other simulation runs on the same machine. The later
-commits change only documents.
+`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of 595a8da
+in 1,633 s, beside a layout run on the same machine. The later commits change
+only documents, records and a picture.
