@@ -41,9 +41,10 @@ drops. The interface manual's bound for a frame drained behind a dropped
 trigger is derived from the RTL, and the latency run checks it at the phase
 corners. Each case has its test in the bench, seen to fail on the RTL before
 its mend. With the bench of commit c0e3801 every run passes at both levels
-(17 of 17 items). On the RTL and bench of commit 6084e62 the bench passed its
-twelve runs at both levels, coverage is 98.69% of lines and 97.90% of branches, and
-the block's mutants are caught 29 of 30 and 19 of 20. The flow writes each
+(17 of 17 items). On the RTL and bench of commit 6084e62, before the later
+bench cases, coverage was 98.69% of lines and 97.90% of branches at both
+levels, and the block's mutants were caught 29 of 30 and 19 of 20; neither
+was run again on the current bench. The flow writes each
 level's SPEF at slow, typical and fast with sign-off's RC, and the views,
 flat timing and clock report read their own corner's file.
 
