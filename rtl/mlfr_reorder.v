@@ -264,8 +264,10 @@ module mlfr_reorder (
     reg  [8:0]  presented_tail;
     reg  [8:0]  accepted_head;
 
-    // a close belongs to the presented event, or else to the latest accepted one
-    wire        close_now = close_valid && !event_valid;
+    // a close belongs to the presented event when it names that event's head cell, and otherwise to the latest
+    // accepted event: a fragment cut by in_sof can close while the next fragment's event is presented
+    wire        close_presented = close_valid && event_valid && (close_head == event_head);
+    wire        close_now = close_valid && !close_presented;
     wire        close_record = close_now && record_valid;
 
     // update stage
@@ -853,8 +855,8 @@ module mlfr_reorder (
                 s3_begin <= event_begin;
                 s3_end <= event_end;
                 s3_head <= event_head;
-                s3_ref_cell <= (presented_closed || close_valid) ? (presented_closed ? presented_tail : close_tail) : event_head;
-                s3_ref_open <= !(presented_closed || close_valid);
+                s3_ref_cell <= (presented_closed || close_presented) ? (presented_closed ? presented_tail : close_tail) : event_head;
+                s3_ref_open <= !(presented_closed || close_presented);
             end else if (issue_restart) begin
                 s3_op <= OP_RESTART;
             end
@@ -1041,7 +1043,7 @@ module mlfr_reorder (
             if (event_valid && event_ready) begin
                 presented_closed <= 1'b0;
                 accepted_head <= event_head;
-            end else if (close_valid && event_valid) begin
+            end else if (close_presented) begin
                 presented_closed <= 1'b1;
                 presented_tail <= close_tail;
             end

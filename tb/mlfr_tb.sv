@@ -1857,6 +1857,7 @@ module mlfr_tb;
       frame.push_back(40);
       send_raw(frame);
       runt_pairs();
+      cut_close_at_event(6);
 
       note("bad link numbers");
       bad_links.push_back('h40 | 1);
@@ -1945,6 +1946,53 @@ module mlfr_tb;
       next_seq[0] = seq_add(next_seq[0], 1);
       drain();
       final_checks(32, 32);
+    endtask
+
+    // A fragment of several cells cut by in_sof closes four core cycles after the sof byte, in the cycle in which
+    // the next fragment's event is presented when the next frame's bytes already wait in the FIFO. Stored runs
+    // released ahead hold the header parse, so that the FIFO fills; then bundle 22's fragment is cut by bundle
+    // 25's, both bundles' next fragments follow back to back, and every frame is checked against the model:
+    // the cut one leaves with eg_err, the others whole and in order. Round 0 is the interface manual's example
+    // input as sent (11 runs of 31, a cut fragment of 88 payload bytes, 7, 2, 2, 3, 4 and 1 bytes behind it);
+    // the later rounds take 10 to 13 runs and cut fragments of 65 to 120 payload bytes.
+    task cut_close_at_event(int rounds);
+      int runs;
+      int cut_length;
+      int x22;
+      int x25;
+      int lengths[6] = '{1, 7, 2, 2, 3, 4};
+      byte_queue_t frame;
+      note("a fragment of several cells cut by in_sof while the FIFO holds the next frames, behind released runs");
+      configure_timing(9, 6000);
+      for (int round = 0; round < rounds; round++) begin
+        runs = round == 0 ? 11 : mlfr_stimulus::range(10, 13);
+        cut_length = round == 0 ? 88 : mlfr_stimulus::range(65, 120);
+        model.advance($realtime);
+        foreach (next_seq[b]) if (!model.bundle_state[b].hunting) next_seq[b] = model.bundle_state[b].expected;
+        for (int b = 0; b < runs; b++) sync_bundle(b, b);
+        sync_bundle(22, 22);
+        sync_bundle(25, 25);
+        drain();
+        for (int b = 0; b < runs; b++)
+          for (int d = WINDOW; d >= 1; d--) send_single(b, seq_add(next_seq[b], d), 1);
+        #(2000);
+        check_free_cells();
+        for (int b = 0; b < runs; b++) begin
+          send_single(b, next_seq[b], 1);
+          next_seq[b] = seq_add(next_seq[b], WINDOW + 1);
+        end
+        x22 = next_seq[22];
+        x25 = next_seq[25];
+        frame = mlfr_stimulus::data_frame(22, x22, 1, 1, cut_length);
+        ingress_send(frame, 0, 3 + cut_length, 1, 0);
+        for (int k = 0; k < 6; k++) send_single(25, seq_add(x25, k), lengths[k]);
+        send_single(22, seq_add(x22, 1), 1);
+        next_seq[22] = seq_add(x22, 2);
+        next_seq[25] = seq_add(x25, 6);
+        drain(30000.0, $sformatf("after round %0d of fragments cut by in_sof behind released runs", round));
+        check_free_cells();
+      end
+      configure_timing(9, 600);
     endtask
 
     // a runt of one or two bytes cut by a one-byte frame, back to back: both count
