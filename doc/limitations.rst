@@ -59,8 +59,7 @@ a bar of 26 (17 of 20 in control logic). Two survivors sit in the reorder
 queue's repair of an open join whose fragment closes while it waits, which
 no run reaches since the queue is never blocked for more than two cycles.
 The others are argued unreachable at the pins (verification document,
-section Mutants). The same repair is skipped for a close that an event hides
-in the same cycle, a case no run meets.
+section Mutants).
 
 Testbench
 ---------

@@ -172,8 +172,11 @@ drop needs no cut. The engine issues no cut command.
 A reference to a cell of the chain is a tail cell, except for the fragment
 that is still arriving, which is named by its head cell with an open bit. Only
 the fragment of the latest event can be open. A close belongs to the fragment
-of the event being presented when event_valid is high, and otherwise to the
-latest accepted event. The engine tracks the open fragment in a record that
+of the event being presented when event_valid is high and close_head equals
+event_head, and otherwise to the latest accepted event. A fragment cut by
+in_sof closes four core cycles after the sof byte, so its close can come while
+the next fragment's event is presented; the two head cells differ, since a
+fragment's cells return to the free list only after its close. The engine tracks the open fragment in a record that
 holds its head, bundle, window slot, whether it lies in the open frame, and
 the cell joined behind it. At its close the engine
 
@@ -433,9 +436,10 @@ frees that head with the sent   tail per bundle in resolved_tail
 frame before the next frame is
 linked to it
 a duplicate's head cell is      a close belongs to the fragment of the event
-allocated to the next fragment, being presented, else of the latest accepted
-whose event matches the old     one, never to a fragment matched by head cell
-close by head cell              alone
+allocated to the next fragment, being presented when it names that event's
+whose event matches the old     head cell, else of the latest accepted one; an
+close by head cell              earlier close is never matched to an event by
+                                head cell alone
 drained fragments each restart  the run counts as one advance at its trigger,
 the timer, so a slow drain      and a drained fragment leaves time alone
 delays the timeout

@@ -131,7 +131,11 @@ errors          in_err on early, completing and stored fragments, runts, a runt 
                 up by 2), bad link numbers, disabled and down links, in_sof
                 inside an open frame, the buffer exhausted with 478 cells in
                 sixteen windows, a fragment cut at the last free cell, one
-                dropped, recovery by timeout, frames with ENABLE clear
+                dropped, recovery by timeout, frames with ENABLE clear; a
+                fragment of 65 to 120 payload bytes cut by in_sof while 10 to 13
+                released runs hold the header parse, so that its close meets the
+                next fragment's event, then both bundles' next fragments back to
+                back at 50 MHz, in six rounds, FREE_CELLS read after each
 lip             ADD_LINK, HELLO and REMOVE_LINK on several links during a 901-byte R11
                 frame, every acknowledgement compared, a replaced acknowledgement,
                 ADD_LINK_REJ on a disabled link, unexpected types, short and
@@ -584,13 +588,6 @@ close entry's write (control)                     pins cannot reach at the state
                                                   drop one stored fragment per core cycle, and no run
                                                   fills the FIFO above 124 of 256 bytes.
 ================================================= ======================================================
-
-The queue repairs only closes that no event hides (``close_now`` is low when
-a close and an event come in the same cycle). An open join that waited in the
-queue across such a close would keep the fragment's head and depend on the
-buffer manager's last-closed record. No run meets it (a probe counted no open
-queue entry at such a close), so it is listed as a weakness and not as a
-tested case.
 
 Scan shift and four-state simulations
 -------------------------------------
