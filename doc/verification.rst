@@ -448,7 +448,10 @@ Coverage
 ``signoff run signoff/mlfr_core.toml --only bench,coverage`` and the same run
 of ``signoff/mlfr_chip.toml``, on the RTL and bench of the mended free path
 (commit 6084e62), counted the twelve runs together at 98.69% of lines and
-97.90% of branches at both levels, against a bar of 90%. Nothing is excluded.
+97.90% of branches at both levels, against a bar of 90%. ``signoff run
+signoff/mlfr_core.toml --only coverage,mutants -j 3`` on the current RTL and
+bench (commit f048a5a) counted 99.21% of lines (2,128 of 2,145) and 98.37% of
+branches (845 of 859) at the block level; the chip level was not rerun. Nothing is excluded.
 The run's ``coverage/uncovered.txt`` lists the rest, mainly the FIFO overflow
 path, which the pins cannot reach at the stated rates, since drains release or
 drop one stored fragment per core cycle and no free waits for a walk (at most
@@ -469,8 +472,11 @@ of 20. The survivors led to the checks below, after which the same draw caught
 29 of 30 and 19 of 20. On the RTL and bench of the mended free path (commit
 6084e62), ``signoff run signoff/mlfr_core.toml --only mutants -j 4`` (11 min
 51 s, beside a layout run) caught 29 of 30 and 19 of 20 again, with the same
-two survivors. The bench runs in the rows are
-those of the runs table.
+two survivors. The same
+draw on the current RTL and bench (commit f048a5a, ``--only
+coverage,mutants -j 3``, 14 min beside a layout run) caught 29 of 30 and 19 of
+20 with the same two survivors, now at lines 938 and 982. The bench runs in the rows
+are those of the runs table.
 
 ============================================= ==========================================================
 Survivor                                      Check added
@@ -494,14 +500,14 @@ draw survive.
 =============================================== ========================================================
 Survivor                                        Why it stays
 =============================================== ========================================================
-mlfr_reorder.v:936, ``next_count >= 56`` read   The flag only stalls issue while a frame of 56 or more
+mlfr_reorder.v:938, ``next_count >= 56`` read   The flag only stalls issue while a frame of 56 or more
 as ``>= 58``                                    fragments is in flight, so that a drop of more than 63
                                                 has its cycles. A frame needs 63 fragments for that, and
                                                 at 58 the flag still comes in time, so the mutant only
                                                 removes stalls for frames of 56 and 57 fragments, which
                                                 the pins show as a few cycles of timing within the
                                                 manual's bounds.
-mlfr_reorder.v:980, the dirty flag carried      The change is lost only when an operation that changes
+mlfr_reorder.v:982, the dirty flag carried      The change is lost only when an operation that changes
 only when the earlier row was clean             a bundle's row is followed in the very next cycle by a
                                                 timeout check of the same bundle that does not fire,
                                                 with nothing after it on that bundle. At the pins that
@@ -540,10 +546,15 @@ word stuck at 0 (control)                     four-byte fragment, whose join is 
                                               (the hold is reached in 4 of 8 trials at seed 1)
 ============================================= ==========================================================
 
-On the current RTL and bench (commit c0e3801), ``signoff run
-signoff/mlfr_chip.toml --only mutants -j 3`` (21 min, beside a layout run)
-caught 25 of 30, below the bar of 26, and 17 of 20 in control logic, so the
-chip's mutant check fails. The mended free path removed the case that caught
+On the current RTL and bench (commit f048a5a), ``signoff run
+signoff/mlfr_chip.toml --only mutants -j 3`` (22 min, beside a layout run)
+caught 25 of 30, below the bar of 26, and 18 of 20 in control logic, so the
+chip's mutant check fails. The errors run's rounds of a fragment cut by in_sof
+(runs table) meet a close under the next fragment's event six times, with one
+or two commands queued, but reach no open join in the queue either: the
+packer's close comes a fixed four core cycles after the cutting sof byte, in
+the cycle in which the next event is presented at the earliest, so that no
+join naming the cut fragment can be queued before it closes. The mended free path removed the case that caught
 the queue's repair of an open join: frees no longer wait behind a walk, so the
 command queue is never blocked long enough for an open join to sit in it at
 its fragment's close. Probes of every run saw the queue blocked for at most two
@@ -555,14 +566,14 @@ not for joins. The survivors follow.
 ================================================= ======================================================
 Survivor                                          Why it stays
 ================================================= ======================================================
-mlfr_reorder.v:1257, the queue's repair of an     A join whose first names an open fragment of several
+mlfr_reorder.v:1259, the queue's repair of an     A join whose first names an open fragment of several
 open join stuck at 0, in queue_first only         cells would have to wait in the command queue across
                                                   that fragment's close and across the close of another
                                                   fragment, since until then the buffer manager's record
                                                   of the last closed fragment gives the same tail. No
                                                   run blocks the queue for that long, and no stimulus
                                                   that does was found.
-mlfr_reorder.v:1257, the same term inverted       As above: the inverted term changes only a queued open
+mlfr_reorder.v:1259, the same term inverted       As above: the inverted term changes only a queued open
 (control)                                         join on its second or later cell, and one cycle after
                                                   a close it writes the right tail itself.
 mlfr_spi.v:138, acknowledge_synced stuck at 1 in  Every second read loads the read buffer one spi_sclk
