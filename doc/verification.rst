@@ -451,7 +451,9 @@ of ``signoff/mlfr_chip.toml``, on the RTL and bench of the mended free path
 97.90% of branches at both levels, against a bar of 90%. ``signoff run
 signoff/mlfr_core.toml --only coverage,mutants -j 3`` on the current RTL and
 bench (commit f048a5a) counted 99.21% of lines (2,128 of 2,145) and 98.37% of
-branches (845 of 859) at the block level; the chip level was not rerun. Nothing is excluded.
+branches (845 of 859) at the block level, and ``--only design,bench,coverage``
+of ``signoff/mlfr_chip.toml`` gave the same figures with all 17 items of its
+bench passing. Nothing is excluded.
 The run's ``coverage/uncovered.txt`` lists the rest, mainly the FIFO overflow
 path, which the pins cannot reach at the stated rates, since drains release or
 drop one stored fragment per core cycle and no free waits for a walk (at most
