@@ -73,7 +73,10 @@ Testbench
     full ingress rate the highest fill is 124 of 256 bytes with sixteen
     released runs (cases run), 105 bytes with fifteen runs of 31 dropped
     fragments and 1 byte behind the timeouts of five bundles during the walk
-    of a dropped 450-cell frame (throughput run).
+    of a dropped 450-cell frame (throughput run). This holds for the current
+    RTL only. Release 1.0's RTL (code of ff05fd1), the only layout signed
+    off so far, drains dropped fragments by a walk of their cells, and its
+    FIFO overflows at the stated rates behind such drains.
 
 ``bench-ready-bound``
     READY within 64 core cycles of rst_n is not observable at the pins,
