@@ -50,16 +50,22 @@ at both levels, and the block's mutants are caught 29 of 30 and
 level's SPEF at slow, typical and fast with sign-off's RC, and the views,
 flat timing and clock report read their own corner's file.
 
-This RTL has no signed-off layout yet. Its latest build (record r31 in
-runs/runs.rst, flow of commit 4f26530) removes the chains of rebuffer cells
-that the setup repair strung after the clock tree, and the global route
-stage's repair no longer buffers. It was routed with no violations and
-stopped in the first ECO round, after that round's repair sessions had taken
-slow setup from -0.982 ns to -0.395 ns (the worst paths from the reorder's
-s4_stored to its stored_mask). The later ECO rounds, the chip and sign-off at
-every level of the current RTL are the next run. Every layout figure below is
-release 1.0's, of the old RTL, and its views, flat timing and clock report
-were on typical wires at every corner.
+This RTL has no signed-off layout yet. The last finished and signed-off
+layout is release 1.0's (code of ff05fd1), so these mends have no layout:
+RUNT_FRAMES counting both runts (d130821), EGRESS_RESET clearing the egress
+outputs on a clk_egress edge (7766af1), drains without a walk and frees
+appended at once (5e16d9d to 6b19045), and the close of a fragment cut by
+in_sof (f048a5a); the latency bound of 582a4ca is a document derived from
+the RTL. The current RTL's build (record r32 in runs/runs.rst, RTL of
+f048a5a, flow of commit 4f26530) ran from synthesis through detailed routing
+with no violations and through the first routed ECO round's repair sessions,
+which took slow setup from -0.972 ns routed to -0.247 ns (TNS -9.0 ns; worst
+paths from the reorder's command queue through the command port into the
+packer and the buffer manager). The later ECO rounds, the final stage, the
+parasitics of each corner, the views, the chip and `signoff run` at every
+level of this RTL have not run. Every layout figure below is release 1.0's,
+of the old RTL, and its views, flat timing and clock report were on typical
+wires at every corner.
 
 The scripts of a clock ECO on release 1.0's block (level mlfr_core_eco1,
 record r27) stay in the tree outside the build. They run at commit effbe0b.
@@ -123,8 +129,9 @@ Open:
   more than two cycles; the others are argued unreachable (verification
   document, section Mutants).
 - The layout of the mended RTL to GDS, the chip on it, and `signoff run` at
-  both levels with the project's checks. Record r31 ends in the first routed
-  ECO round at -0.395 ns slow setup.
+  both levels with the project's checks, with the figures of each corner's
+  parasitics. Record r32 ends in the first routed ECO round at -0.247 ns
+  slow setup.
 - Clock skew at the slow corner, 0.695 ns on typical wires and 0.739 ns with
   the slow corner's parasitics (r27) against 0.6 ns, missed after three
   attempts (tb/pending row `clock-report`; cause in the limitations
@@ -198,6 +205,6 @@ seven hours, its sign-off part about 2.2 hours, and `make release` five
 minutes (record r26). Build output goes to `build/`, which is never
 committed.
 
-`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of 595a8da
-in 1,633 s, beside a layout run on the same machine. The later commits change
-only documents, records and a picture.
+`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of f0056b8
+in 1,237 s, beside a layout run on the same machine. The later commits change
+only documents, records, the pending rows' text and a picture.
