@@ -8,7 +8,10 @@ it. Only SIGNOFF PASS at both levels signs the design off. This summary gives
 release 1.0 as the release run r26 judged it: a clean clone of 9e557be (the
 code of ff05fd1, RTL b15deaf), built and signed off by ``make signoff
 SIGNOFF_ARGS=--release`` (runs/runs.rst, record r26). The verdicts of earlier
-runs are in runs/runs.rst.
+runs are in runs/runs.rst. The current RTL (commit f048a5a, with the mends
+made after release 1.0) has not been signed off: its layout (record r32) has
+not reached the final stage, so no run below is of it, and no figure here is
+at the corners' own parasitics.
 
 Verdicts
 --------
