@@ -11,6 +11,13 @@ the pins cannot show. The ``signoff`` command leaves such rows to the
 project and parses only the keyed ones, so ``signoff run --only
 lock,design,bench`` passes at both levels with the three rows below.
 
+The current RTL (commit f048a5a), which mends defects of release 1.0 at the
+pins, has no signed-off layout: its build (runs/runs.rst, record r32) went
+through detailed routing and the first routed ECO round's repair sessions,
+at -0.247 ns of slow setup, and stopped there. The layout figures below are
+release 1.0's, measured on typical wires at every corner, and none is of the
+current RTL or at a corner's own parasitics.
+
 =========================== ============================================== ==========
 Row                         Miss                                           Since
 =========================== ============================================== ==========
