@@ -33,14 +33,14 @@ second of two runts ended on one byte is counted in RUNT_FRAMES,
 EGRESS_RESET clears the egress outputs on a rising edge of eg_clk, drains
 drop stored fragments at one a cycle without a chain walk, and every free is
 appended to the buffer manager's pending list at once, also one that ends at
-the fragment still arriving, so that no free waits for a walk. A close that
-comes while the next fragment's event is presented goes to the fragment that
-it ends (the event's own close names its head cell), so that a fragment of
-several cells cut by in_sof no longer hands its close to the next fragment. The ingress
+the fragment still arriving, so that no free waits for a walk. The ingress
 FIFO therefore no longer overflows at the stated rates (at most 124 of 256
 bytes in any bench run, 1 byte behind five timeouts during the walk of a
 dropped 450-cell frame), and joins of released frames no longer wait behind
-drops. The interface manual's bound for a frame drained behind a dropped
+drops. A close that
+comes while the next fragment's event is presented goes to the fragment that
+it ends (the event's own close names its head cell), so that a fragment of
+several cells cut by in_sof no longer hands its close to the next fragment. The interface manual's bound for a frame drained behind a dropped
 trigger is derived from the RTL, and the latency run checks it at the phase
 corners. Each case has its test in the bench, seen to fail on the RTL before
 its mend. On the RTL and bench of commit f048a5a every run passes at both
