@@ -28,27 +28,27 @@ step alone. Release 1.0 is the commit tagged `v1.0`, which changes only
 documents, records and the copies of the specification's limits after the
 code of ff05fd1.
 
-Main holds release 1.0's RTL with its defects at the pins mended: the
-second of two runts ended on one byte is counted in RUNT_FRAMES,
-EGRESS_RESET clears the egress outputs on a rising edge of eg_clk, drains
-drop stored fragments at one a cycle without a chain walk, and every free is
-appended to the buffer manager's pending list at once, also one that ends at
-the fragment still arriving, so that no free waits for a walk. The ingress
-FIFO therefore no longer overflows at the stated rates (at most 124 of 256
-bytes in any bench run, 1 byte behind five timeouts during the walk of a
-dropped 450-cell frame), and joins of released frames no longer wait behind
-drops. A close that
-comes while the next fragment's event is presented goes to the fragment that
-it ends (the event's own close names its head cell), so that a fragment of
-several cells cut by in_sof no longer hands its close to the next fragment. The interface manual's bound for a frame drained behind a dropped
-trigger is derived from the RTL, and the latency run checks it at the phase
-corners. Each case has its test in the bench, seen to fail on the RTL before
-its mend. On the RTL and bench of commit f048a5a every run passes at both
-levels (17 of 17 items), coverage is 99.21% of lines and 98.37% of branches
-at both levels, and the block's mutants are caught 29 of 30 and
-19 of 20, the chip's 25 of 30 (below the bar of 26) and 18 of 20. The flow writes each
-level's SPEF at slow, typical and fast with sign-off's RC, and the views,
-flat timing and clock report read their own corner's file.
+Main holds release 1.0's RTL with its defects at the pins mended: the second
+of two runts ended on one byte is counted in RUNT_FRAMES, EGRESS_RESET
+clears the egress outputs on a rising edge of eg_clk, drains drop stored
+fragments at one a cycle without a chain walk, and every free is appended to
+the buffer manager's pending list at once, also one that ends at the
+fragment still arriving, so that no free waits for a walk. The ingress FIFO
+therefore no longer overflows at the stated rates (at most 124 of 256 bytes
+in any bench run, 1 byte behind five timeouts during the walk of a dropped
+450-cell frame), and joins of released frames no longer wait behind drops. A
+close that comes while the next fragment's event is presented goes to the
+fragment that it ends (the event's own close names its head cell), so that a
+fragment of several cells cut by in_sof no longer hands its close to the
+next fragment. The interface manual's bound for a frame drained behind a
+dropped trigger is derived from the RTL, and the latency run checks it at
+the phase corners. Each case has its test in the bench, seen to fail on the
+RTL before its mend. On the RTL and bench of commit f048a5a every run passes
+at both levels (17 of 17 items), coverage is 99.21% of lines and 98.37% of
+branches at both levels, and the block's mutants are caught 29 of 30 and 19
+of 20, the chip's 25 of 30 (below the bar of 26) and 18 of 20. The flow
+writes each level's SPEF at slow, typical and fast with sign-off's RC, and
+the views, flat timing and clock report read their own corner's file.
 
 This RTL has no signed-off layout yet. The last finished and signed-off
 layout is release 1.0's (code of ff05fd1), so these mends have no layout:
@@ -123,11 +123,11 @@ Closed in release 1.0:
 
 Open:
 
-- The chip level's mutant check: 25 of 30 caught against a bar of 26 (18
-  of 20 in control logic, commit f048a5a). Two survivors sit in the reorder queue's repair of
-  an open join, which no run reaches since the queue is never blocked for
-  more than two cycles; the others are argued unreachable (verification
-  document, section Mutants).
+- The chip level's mutant check: 25 of 30 caught against a bar of 26 (18 of 20
+  in control logic, commit f048a5a). Two survivors sit in the reorder
+  queue's repair of an open join, which no run reaches since the queue is
+  never blocked for more than two cycles; the others are argued unreachable
+  (verification document, section Mutants).
 - The layout of the mended RTL to GDS, the chip on it, and `signoff run` at
   both levels with the project's checks, with the figures of each corner's
   parasitics. Record r32 ends in the first routed ECO round at -0.247 ns
