@@ -62,11 +62,11 @@ func and shift).
 
 On the current RTL the chip's mutant check fails: ``signoff run
 signoff/mlfr_chip.toml --only mutants -j 3`` caught 25 of 30 mutants against
-a bar of 26 (17 of 20 in control logic). Two survivors sit in the reorder
-queue's repair of an open join whose fragment closes while it waits, which
-no run reaches since the queue is never blocked for more than two cycles.
-The others are argued unreachable at the pins (verification document,
-section Mutants).
+a bar of 26. The verification document (section Mutants) gives that draw's
+figures, control logic included, and its survivors. Two survivors sit in the
+reorder queue's repair of an open join whose fragment closes while it waits,
+which no run reaches since the queue is never blocked for more than two
+cycles; the others are argued unreachable at the pins there.
 
 Testbench
 ---------

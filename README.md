@@ -123,8 +123,9 @@ Closed in release 1.0:
 
 Open:
 
-- The chip level's mutant check: 25 of 30 caught against a bar of 26 (18 of 20
-  in control logic, commit f048a5a). Two survivors sit in the reorder
+- The chip level's mutant check: 25 of 30 caught against a bar of 26 on the
+  RTL of commit f048a5a (the draw's figures and survivors are in the
+  verification document, section Mutants). Two survivors sit in the reorder
   queue's repair of an open join, which no run reaches since the queue is
   never blocked for more than two cycles; the others are argued unreachable
   (verification document, section Mutants).
