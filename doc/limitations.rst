@@ -3,13 +3,15 @@ Narcissus-MLFR limitations
 
 Release 1.0 signs off at both levels (SIGNOFF PASS in the release run r26),
 and it misses one target of the specification, the clock skew at the slow
-corner. Every miss is listed as a row in tb/pending with its figure and
+corner. Three targets, the flat timing, the insertion and the skew at the
+fast corner, were read on typical wires only and are pending at each
+corner's own parasitics. Every miss is listed as a row in tb/pending with its figure and
 cause. A row keyed ``NAME:CHECK`` would be one of the ``signoff`` command's
 checks at level NAME, and release 1.0 has none. A row without a colon is the
 project's own: a project check that misses its target, or a bench figure that
 the pins cannot show. The ``signoff`` command leaves such rows to the
 project and parses only the keyed ones, so ``signoff run --only
-lock,design,bench`` passes at both levels with the three rows below.
+lock,design,bench`` passes at both levels with the five rows below.
 
 The current RTL (commit f048a5a), which mends defects of release 1.0 at the
 pins, has no signed-off layout: its build (runs/runs.rst, record r32) went
@@ -22,6 +24,11 @@ current RTL or at a corner's own parasitics.
 Row                         Miss                                           Since
 =========================== ============================================== ==========
 ``clock-report``            clock skew at slow, 0.695 ns against 0.6 ns    r20
+                            on typical wires, 0.739 ns at slow parasitics
+``clock-insertion``         insertion not measured at each corner's own    r26
+                            parasitics on a final layout
+``flat-timing``             flat timing not measured at each corner's own  r26
+                            parasitics
 ``bench-fifo-overflow``     FIFO overflow path not reachable from the pins r21
 ``bench-ready-bound``       READY bound not observable at the pins         r21
 =========================== ============================================== ==========
@@ -36,8 +43,9 @@ signoff/mlfr_core.toml --release`` ended SIGNOFF PASS with 29 passed.
     The project's clock report misses the skew limit at the slow corner:
     0.695 ns against 0.6 ns in r25 and r26 (flops 2.331 to 3.026 ns, SRAMs
     2.335 to 2.448 ns, clk_egress 2.472 to 2.910 ns). At the fast corner the
-    skew is 0.321 ns, and insertion is met at both corners (3.026 ns slow,
-    1.428 ns fast). The three designed attempts read 0.680 ns (r20, the
+    skew is 0.321 ns and the insertion 3.026 ns slow and 1.428 ns fast, all
+    on typical wires (section Other limits, Parasitics of the views, flat
+    timing and clock report). The three designed attempts read 0.680 ns (r20, the
     best), 0.816 ns (r21) and 0.711 ns (r22): taps balanced on placement, a
     tree below every gate with the fanout split, and the taps balanced again
     at global route. The cause is the same in all three. The tap means move by
@@ -131,7 +139,11 @@ Parasitics of the views, flat timing and clock report
     writes the SPEF of each corner with sign-off's RC, and the models, the
     flat timing and the clock report read the file of their own corner
     (mlfr_core implementation flow, section Parasitics by corner). This has
-    not run on the block or the chip.
+    not run on the block or the chip, so the flat timing (row
+    ``flat-timing``), the insertion (row ``clock-insertion``) and the skew at
+    the fast corner (row ``clock-report``) have no figure at their corner's
+    own parasitics; the targets table gives each as pending, with its
+    typical-wire figure.
 
 Other limits
 ------------

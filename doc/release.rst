@@ -34,7 +34,10 @@ slow corner is 0.695 ns against 0.6 ns, after three designed attempts whose
 best was 0.680 ns (r20). It is listed in tb/pending, with its cause in the
 limitations document (Narcissus-MLFR limitations, section mlfr_core). The
 design is therefore signed off by the ``signoff`` command at both levels but
-not against its specification as a whole.
+not against its specification as a whole. The flat timing, the clock
+insertion and the skew below were read with one SPEF of typical RC at both
+corners, so they are pending at each corner's own parasitics (tb/pending
+rows ``flat-timing``, ``clock-insertion`` and ``clock-report``).
 
 ================================= ==============================
 Figure                            Release run r26
@@ -43,9 +46,9 @@ block setup, func slow            +0.052 ns
 block hold, fast                  +0.031 ns
 chip setup, worst case            +2.151 ns
 chip hold, worst case             +0.305 ns
-flat setup, func slow; hold, fast +0.189 ns, +0.024 ns
-clock insertion, slow and fast    3.026 ns, 1.428 ns
-clock skew, slow and fast         0.695 ns (missed), 0.321 ns
+flat setup, func slow; hold, fast +0.189 ns, +0.024 ns (typical wires)
+clock insertion, slow and fast    3.026 ns, 1.428 ns (typical wires)
+clock skew, slow and fast         0.695 ns (missed), 0.321 ns (typical wires)
 hold buffers                      0.48% of cell area
 static IR drop, block and chip    0.151%, 0.300%
 power, block and chip             84.82 mW, 98.24 mW

@@ -10,8 +10,12 @@ code of ff05fd1, RTL b15deaf), built and signed off by ``make signoff
 SIGNOFF_ARGS=--release`` (runs/runs.rst, record r26). The verdicts of earlier
 runs are in runs/runs.rst. The current RTL (commit f048a5a, with the mends
 made after release 1.0) has not been signed off: its layout (record r32) has
-not reached the final stage, so no run below is of it, and no figure here is
-at the corners' own parasitics.
+not reached the final stage, so no run below is of it. The ``signoff``
+command times each corner with that corner's RC; the project's clock report
+and flat timing below, and the block's timing models that the chip's run
+reads, were on typical wires at every corner, so their figures are not at a
+corner's own parasitics (limitations, rows ``clock-report``,
+``clock-insertion`` and ``flat-timing``).
 
 Verdicts
 --------
@@ -95,8 +99,12 @@ scan-shift           every chain shifts every bit out, every      pass
 four-state           no control output unknown after reset, on    pass
                      the RTL and with the block's final netlist
                      inside the chip RTL
-clock-report         insertion 3.026 ns slow, 1.428 ns fast; skew fail,
-                     0.695 ns slow, 0.321 ns fast                 listed
+clock-report         on typical wires: insertion 3.026 ns slow,   fail,
+                     1.428 ns fast; skew 0.695 ns slow, 0.321 ns  listed;
+                     fast                                         pending
+                                                                  at each
+                                                                  corner's
+                                                                  RC
 hold-share           528 hold cells (8,589 um2), 0.48% of cell    pass
                      area
 utilization          52.29% of the 2509.92 um core                pass
@@ -105,8 +113,13 @@ ir-em                block drop 0.151% VDD, 0.068% VSS, Metal1 at pass
 ir-em-chip           chip drop 0.140% on VDD, 0.300% on VSS, both pass
                      levels 0.451%
 tm2-spacing          no TopMetal2 pair closer than TM2.bR allows  pass
-flat-timing          func slow setup +0.189 ns, hold +0.088 ns;   pass
-                     func and shift fast hold +0.024 ns
+flat-timing          on typical wires: func slow setup +0.189 ns, pass on
+                     hold +0.088 ns; func and shift fast hold     typical
+                     +0.024 ns                                    wires;
+                                                                  pending
+                                                                  at each
+                                                                  corner's
+                                                                  RC
 scan-data-proof      every scan_in load a passive cell, a buffer  pass
                      or a scan data pin held off by scan_en
 reorder-terms        row_changed and next_stored_any equal to the pass
@@ -142,7 +155,7 @@ chip meets every slack item, with setup +2.151 ns and hold +0.305 ns worst
 over all modes and corners (r26). Flat timing of the chip with the block's
 netlist under it (``make flat-timing``) has no negative slack in r26: func
 slow setup +0.189 ns and hold +0.088 ns, fast hold +0.024 ns in func and
-shift.
+shift, on typical wires at both corners.
 
 Known risks
 -----------

@@ -79,12 +79,12 @@ the same database.
 
 | Target | Bar | Measured | Run and tool | State |
 |---|---|---|---|---|
-| Setup, both modes, all corners | slack >= 0 | block +0.052 ns func slow (r26), +2.61 ns typical and +3.19 ns fast (r25), shift met; chip +2.151 ns (r26) | signoff slack | met |
-| Hold and removal, both modes, all corners | slack >= 0 | block +0.031 ns at fast (r26), removal +0.23 ns at fast (r25); chip +0.305 ns (r26) | signoff slack | met |
-| Flat timing across the hierarchy | slack >= 0 | func slow setup +0.189 ns, hold +0.088 ns; fast hold +0.024 ns in func and shift (r26) | `make flat-timing` | met |
+| Setup, both modes, all corners | slack >= 0 | block +0.052 ns func slow (r26), +2.61 ns typical and +3.19 ns fast (r25), shift met; chip +2.151 ns (r26), with the block read through its timing models, which were written on typical wires | signoff slack | met |
+| Hold and removal, both modes, all corners | slack >= 0 | block +0.031 ns at fast (r26), removal +0.23 ns at fast (r25); chip +0.305 ns (r26), with the block read through its timing models, which were written on typical wires | signoff slack | met |
+| Flat timing across the hierarchy | slack >= 0 | on typical wires at every corner: func slow setup +0.189 ns, hold +0.088 ns; fast hold +0.024 ns in func and shift (r26). Not measured with the slow or the fast corner's parasitics | `make flat-timing` | **pending** at each corner's parasitics, listed as `flat-timing` |
 | Slew, capacitance, fanout | Liberty and constraint limits | no miss at either level (r26) | signoff electrical | met |
-| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | 3.026 ns slow, 1.428 ns fast (r26) | `make clock-report` | met |
-| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | 0.695 ns slow (flops 2.331 to 3.026 ns, SRAMs 2.335 to 2.448 ns, clk_egress 2.472 to 2.910 ns), 0.321 ns fast (r26); best attempt 0.680 ns slow (r20) | `make clock-report` | **missed** at slow, listed as `clock-report` |
+| Core insertion delay, pad to every flop and SRAM clock pin | <= 3.5 ns | on typical wires: 3.026 ns slow, 1.428 ns fast (r26). With the slow corner's parasitics, flops up to 3.136 ns on r27's `eco2.odb`, not the final block; not measured with the fast corner's parasitics | `make clock-report` | **pending** at each corner's parasitics, listed as `clock-insertion` |
+| Skew over flops, SRAM clock pins and clk_egress | <= 0.6 ns | on typical wires: 0.695 ns slow (flops 2.331 to 3.026 ns, SRAMs 2.335 to 2.448 ns, clk_egress 2.472 to 2.910 ns), 0.321 ns fast (r26). With the slow corner's parasitics 0.739 ns on r27's `eco2.odb`; not measured with the fast corner's parasitics. Best attempt 0.680 ns slow on typical wires (r20) | `make clock-report` | **missed** at slow, pending at fast, listed as `clock-report` |
 | Clock pins and port registers | 150 ps slew at typical; port registers within 500 ps of the mean | pass (r26); clk_egress port skew 0.165 ns against 0.514 ns, clock-pin slew 107 ps (r25) | signoff clocks | met |
 | Hold buffers | < 10% of cell area | 0.48%, 528 cells, 8,589 um2 (r26) | `make hold-share` | met |
 | Static IR drop | 2% block, 1% chip, 3% together | block 0.151% VDD, 0.068% VSS; chip 0.140% VDD, 0.300% VSS; 0.451% together (r26) | signoff ir, `make ir-em`, `make ir-em-chip` | met |
@@ -133,6 +133,11 @@ Open:
   both levels with the project's checks, with the figures of each corner's
   parasitics. Record r32 ends in the first routed ECO round at -0.247 ns
   slow setup.
+- Flat timing, core insertion and the skew at the fast corner at each
+  corner's own parasitics: release 1.0's figures were read on typical wires
+  at both corners, and no finished layout has been measured since the flow
+  reads each corner's SPEF (tb/pending rows `flat-timing`,
+  `clock-insertion` and `clock-report`).
 - Clock skew at the slow corner, 0.695 ns on typical wires and 0.739 ns with
   the slow corner's parasitics (r27) against 0.6 ns, missed after three
   attempts (tb/pending row `clock-report`; cause in the limitations
