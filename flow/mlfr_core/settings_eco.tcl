@@ -19,8 +19,9 @@ set eco_hold_cell_slow_delay 0.85
 # must leave: the sign-off tool's guide (closing, ihp-sg13g2 at size) found that a hold margin of 0.03 ns left no miss
 set eco_hold_targets {fast 0.03 slow 0.0}
 set eco_hold_margin_slow_reserve 0.15
-# the ECO's detailed route runs beside other work, at a count of its own
-set eco_route_threads 8
+# the ECO's detailed route, at a count of its own: fourteen, as the detailed route stage, since a round's pass
+# on the first round's 687 nets took over 40 minutes at eight (record r32) and nothing else runs beside it
+set eco_route_threads 14
 # the buffer in front of an SRAM pin whose net the routed ECO left with violations, and its distance from the edge
 set eco_pin_buffer sg13g2_buf_4
 set eco_pin_offset 3.0
