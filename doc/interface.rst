@@ -80,7 +80,9 @@ worst case in which every stored fragment of the buffer is drained back to
 back at the full ingress rate (specification, section Rates). If the FIFO is
 full, the bytes up to the end of the current frame are lost, the frame is
 closed as errored, FIFO_OVERFLOWS is incremented and INT_STATUS.FIFO_OVERFLOW
-is set. FIFO_HIGH_WATER holds the largest number of bytes that the FIFO held
+is set. The FIFO closes the frame as soon as it has room, with one payload
+byte of 0 after the bytes kept; if the next frame's sof comes first, that sof
+closes it as above, without the byte of 0. FIFO_HIGH_WATER holds the largest number of bytes that the FIFO held
 since it was last cleared.
 
 Reassembly

@@ -3,22 +3,27 @@ Narcissus-MLFR limitations
 
 Release 1.0 signs off at both levels (SIGNOFF PASS in the release run r26),
 and it misses one target of the specification, the clock skew at the slow
-corner. Three targets, the flat timing, the insertion and the skew at the
-fast corner, were read on typical wires only and are pending at each
-corner's own parasitics. Every miss is listed as a row in tb/pending with its figure and
+corner. Three targets, the flat timing, the insertion and the skew at the fast
+corner, were read on typical wires only and are pending at each corner's own
+parasitics. Every miss is listed as a row in tb/pending with its figure and
 cause. A row keyed ``NAME:CHECK`` would be one of the ``signoff`` command's
 checks at level NAME, and release 1.0 has none. A row without a colon is the
 project's own: a project check that misses its target, or a bench figure that
-the pins cannot show. The ``signoff`` command leaves such rows to the
-project and parses only the keyed ones, so ``signoff run --only
-lock,design,bench`` passes at both levels with the five rows below.
+the pins cannot show. The ``signoff`` command leaves such rows to the project
+and parses only the keyed ones, so ``signoff run --only lock,design,bench``
+passes at both levels with the four rows below.
 
 The current RTL (commit f048a5a), which mends defects of release 1.0 at the
 pins, has no signed-off layout: its build (runs/runs.rst, record r32) went
-through detailed routing and the first routed ECO round's repair sessions,
-at -0.247 ns of slow setup, and stopped there. The layout figures below are
-release 1.0's, measured on typical wires at every corner, and none is of the
-current RTL or at a corner's own parasitics.
+through detailed routing and the first routed ECO round's repair sessions, at
+-0.247 ns of slow setup, and stopped there. Release 1.0's RTL drains dropped
+fragments by a walk of their cells, and its FIFO overflows at the stated rates
+behind such drains; the current RTL's FIFO holds at most 124 of 256 bytes in
+the runs at the stated rates, and the errors run reaches the overflow path
+only with in_clk above its stated rate (verification document, section
+Results). The layout figures below are release 1.0's, measured on typical
+wires at every corner, and none is of the current RTL or at a corner's own
+parasitics.
 
 =========================== ============================================== ==========
 Row                         Miss                                           Since
@@ -29,7 +34,6 @@ Row                         Miss                                           Since
                             parasitics on a final layout
 ``flat-timing``             flat timing not measured at each corner's own  r26
                             parasitics
-``bench-fifo-overflow``     FIFO overflow path not reachable from the pins r21
 ``bench-ready-bound``       READY bound not observable at the pins         r21
 =========================== ============================================== ==========
 
@@ -78,20 +82,6 @@ cycles; the others are argued unreachable at the pins there.
 
 Testbench
 ---------
-
-``bench-fifo-overflow``
-    The FIFO overflow path (FIFO_OVERFLOWS and INT_STATUS.FIFO_OVERFLOW)
-    cannot be reached from the pins at the stated rates, so no bench run
-    covers it. A drain releases or drops one stored fragment per core cycle,
-    which holds the header parse for at most 480 cycles, and no free waits
-    for a walk (control and periphery units, section Ingress FIFO). At the
-    full ingress rate the highest fill is 124 of 256 bytes with sixteen
-    released runs (cases run), 105 bytes with fifteen runs of 31 dropped
-    fragments and 1 byte behind the timeouts of five bundles during the walk
-    of a dropped 450-cell frame (throughput run). This holds for the current
-    RTL only. Release 1.0's RTL (code of ff05fd1), the only layout signed
-    off so far, drains dropped fragments by a walk of their cells, and its
-    FIFO overflows at the stated rates behind such drains.
 
 ``bench-ready-bound``
     READY within 64 core cycles of rst_n is not observable at the pins,

@@ -135,7 +135,12 @@ errors          in_err on early, completing and stored fragments, runts, a runt 
                 fragment of 65 to 120 payload bytes cut by in_sof while 10 to 13
                 released runs hold the header parse, so that its close meets the
                 next fragment's event, then both bundles' next fragments back to
-                back at 50 MHz, in six rounds, FREE_CELLS read after each
+                back at 50 MHz, in six rounds, FREE_CELLS read after each; then,
+                after a reset, one frame of 1,200 payload bytes with in_clk at a
+                6.0 ns period, which overflows the FIFO: the frame must leave as
+                an errored prefix of itself ending in one byte of 0, with no sof
+                behind it, FIFO_OVERFLOWS reads 1, INT_STATUS.FIFO_OVERFLOW is
+                set, and the next frames leave whole at 50 MHz
 lip             ADD_LINK, HELLO and REMOVE_LINK on several links during a 901-byte R11
                 frame, every acknowledgement compared, a replaced acknowledgement,
                 ADD_LINK_REJ on a disabled link, unexpected types, short and
@@ -204,8 +209,16 @@ reached from the pins while the chip meets its stated rates, since a drain
 releases or drops one stored fragment per core cycle and the manual sizes the
 FIFO for the longest drain. The highest fill that a run measures at the full
 ingress rate is 124 of 256 bytes (cases, sixteen released runs), and 105
-bytes with fifteen dropped runs (throughput). The bench checks that the path
-is never taken.
+bytes with fifteen dropped runs (throughput). The runs at the stated rates
+check that the path is never taken. The errors run's last part reaches it
+above the stated rate: in_clk at a 6.0 ns period sends bytes faster than the
+header parse pops them, so that one frame of 1,200 payload bytes overflows
+the FIFO after about 830 bytes. The run makes a single overflow, so the
+overflow toggle's crossing, which counts on in_clk being the slower clock,
+holds. FIFO_HIGH_WATER then reads 252 (``overflow_fifo_high_water_bytes``),
+not 256, since the level is the write pointer as synchronized to clk_core,
+which trails the in_clk side by its synchronizer; the run accepts 224 to
+256.
 
 Readings of the manual
 ----------------------
@@ -260,31 +273,36 @@ Results
 -------
 
 The table gives the last run of all twelve entries, made with ``signoff run
-signoff/mlfr_chip.toml --only lock,design,bench`` on the working tree, whose
-``rtl/*.v`` files are those of commit f2f7125 and hash to ``cd68adf27c91``
-(SHA-256 of their concatenation, first 12 digits). The lock, design and bench
-checks passed, and so did the same run of ``signoff/mlfr_core.toml``, with
-the same cycle counts and figures. The runs simulate 4.65 ms together. Wall
-times are those of the simulation alone, four runs at a time on a shared
-machine, and add up to 35.3 s in this run and 25.1 s in the core-level run.
+signoff/mlfr_chip.toml --only design,bench,coverage -j 6`` on the RTL of
+commit f048a5a, whose ``rtl/*.v`` files hash to ``57c01fba2319`` (SHA-256 of
+their concatenation, first 12 digits), and the bench that adds the errors
+run's overflow part. The design, bench and coverage checks passed, and so did
+the same run of ``signoff/mlfr_core.toml``, with the same cycle counts and
+figures. The runs simulate 8.28 ms together. Wall times are those of the
+simulation alone, six runs at a time beside a layout run, and add up to
+44.5 s.
 
 =============== ======= =========== ========= ======== ===================================================
 Run             Result  Core cycles Simulated Wall (s) Figures
 =============== ======= =========== ========= ======== ===================================================
-workload        pass    25,771      221 us    1.16
-throughput      pass    28,704      246 us    2.88     ``fragment_interval_cycles`` 4.00,
-                                                       ``fifo_high_water_bytes`` 89
-latency         pass    29,117      250 us    2.53     ``latency_max_cycles`` 14.96
-reorder         pass    43,843      376 us    2.71
-timeout         pass    23,285      200 us    0.83     ``loss_recovery_ns`` 20330
-errors          pass    36,030      309 us    2.48
-lip             pass    59,448      510 us    5.18
-spi             pass    37,515      322 us    2.34
-resets          pass    44,696      383 us    4.06
-reset_steps     pass    70,745      607 us    4.00
-cases           pass    109,221     936 us    5.24     ``drain_fifo_high_water_bytes`` 124,
+workload        pass    25,771      221 us    1.44
+throughput      pass    153,446     1315 us   7.00     ``fragment_interval_cycles`` 4.00,
+                                                       ``fifo_high_water_bytes`` 89, the
+                                                       five ``*_fifo_high_water_bytes`` of
+                                                       the drop cases 58, 1, 105, 1 and 1
+latency         pass    79,073      678 us    3.27     ``latency_max_cycles`` 14.96, nine
+                                                       ``dropped_*_latency_cycles`` from
+                                                       23.99 to 177.99
+reorder         pass    116,131     996 us    4.90
+timeout         pass    100,602     862 us    4.33     ``loss_recovery_ns`` 20330
+errors          pass    100,448     861 us    4.06     ``overflow_fifo_high_water_bytes`` 252
+lip             pass    59,378      509 us    3.26
+spi             pass    37,515      322 us    1.75
+resets          pass    77,175      662 us    3.62
+reset_steps     pass    70,745      606 us    3.93
+cases           pass    111,229     954 us    4.99     ``drain_fifo_high_water_bytes`` 124,
                                                        ``run_timeout_cycles`` 2039.1
-mixed           pass    33,988      291 us    1.84
+mixed           pass    33,988      291 us    1.98
 =============== ======= =========== ========= ======== ===================================================
 
 Release after INGRESS_RESET
@@ -445,24 +463,21 @@ bench's figures and the coverage unchanged.
 Coverage
 ~~~~~~~~
 
-``signoff run signoff/mlfr_core.toml --only bench,coverage`` and the same run
-of ``signoff/mlfr_chip.toml``, on the RTL and bench of the mended free path
-(commit 6084e62), counted the twelve runs together at 98.69% of lines and
-97.90% of branches at both levels, against a bar of 90%. ``signoff run
-signoff/mlfr_core.toml --only coverage,mutants -j 3`` on the current RTL and
-bench (commit f048a5a) counted 99.21% of lines (2,128 of 2,145) and 98.37% of
-branches (845 of 859) at the block level, and ``--only design,bench,coverage``
-of ``signoff/mlfr_chip.toml`` gave the same figures with all 17 items of its
-bench passing. Nothing is excluded.
-The run's ``coverage/uncovered.txt`` lists the rest, mainly the FIFO overflow
-path, which the pins cannot reach at the stated rates, since drains release or
-drop one stored fragment per core cycle and no free waits for a walk (at most
-124 of 256 bytes in any run), the
-test_mode arm of mlfr_reset_sync, the hello timer's saturation at 255, a
-second drop pulse for more than 126 fragments, the egress's repair of a row
-that arrives a cycle late, and a discard that the buffer manager finds to
-span several cells, which needs a fragment still arriving at its operation to
-close before the discard reaches the buffer manager.
+``signoff run signoff/mlfr_core.toml --only design,bench,coverage -j 6`` and
+the same run of ``signoff/mlfr_chip.toml``, on the RTL of commit f048a5a and
+the bench with the errors run's overflow part, counted the twelve runs
+together at 99.63% of lines (2,137 of 2,145) and 98.95% of branches (850 of
+859) at both levels, against a bar of 90%. Nothing is excluded. The run's
+``coverage/uncovered.txt`` lists the rest (nine lines): the test_mode arm of
+mlfr_reset_sync, the hello timer's saturation at 255, the packer's late cut
+of an open fragment, which the reorder never issues, the reorder queue's
+repair in the cycle of a fragment's close of an open join at the queue's head
+and of open references in the push stages (a free or discard in the first,
+either kind in the second), the buffer manager's front list when it holds one
+entry at a push, and a discard that the buffer manager finds to span several cells,
+which needs a fragment still arriving at its operation to close before the
+discard reaches the buffer manager. The FIFO overflow path is covered by the
+errors run's overflow part, above the stated ingress rate (section Results).
 
 Mutants
 ~~~~~~~
@@ -477,8 +492,10 @@ of 20. The survivors led to the checks below, after which the same draw caught
 two survivors. The same
 draw on the current RTL and bench (commit f048a5a, ``--only
 coverage,mutants -j 3``, 14 min beside a layout run) caught 29 of 30 and 19 of
-20 with the same two survivors, now at lines 938 and 982. The bench runs in the rows
-are those of the runs table.
+20 with the same two survivors, now at lines 938 and 982, and so did ``--only
+mutants -j 2`` (1,150 s, beside a layout run) on that RTL with the bench that
+adds the errors run's overflow part. The bench runs in the rows are those of
+the runs table.
 
 ============================================= ==========================================================
 Survivor                                      Check added
@@ -546,12 +563,19 @@ mlfr_egress.v:590, the hold of a speculative  cases (l): a stored one-byte frame
 word stuck at 0 (control)                     four-byte fragment, whose join is written into its row
                                               as the egress first reads that row, at 8 in_clk phases
                                               (the hold is reached in 4 of 8 trials at seed 1)
+mlfr_ingress_fifo.v:57, full stuck at 1 in    errors: one frame of 1,200 payload bytes with in_clk at
+the close entry's write (control)             6.0 ns overflows the FIFO and must leave as an errored
+                                              prefix before any later sof; without the close entry
+                                              it stays open and the drain after it fails
 ============================================= ==========================================================
 
-On the current RTL and bench (commit f048a5a), ``signoff run
-signoff/mlfr_chip.toml --only mutants -j 3`` (22 min, beside a layout run)
-caught 25 of 30, below the bar of 26, and 18 of 20 in control logic, so the
-chip's mutant check fails. The errors run's rounds of a fragment cut by in_sof
+On the RTL of commit f048a5a with the bench that adds the errors run's
+overflow part, ``signoff run signoff/mlfr_chip.toml --only mutants -j 4``
+(1,110 s, beside a layout run) caught 25 of 30, below the bar of 26 (3 others
+proved equivalent, 2 set aside by rule and redrawn), and 19 of 20 in control
+logic, against 14, so the chip's mutant check fails. The same draw on the
+bench before the overflow part caught 25 of 30 and 18 of 20; the overflow
+part caught the control survivor at mlfr_ingress_fifo.v:57. The errors run's rounds of a fragment cut by in_sof
 (runs table) meet a close under the next fragment's event six times, with one
 or two commands queued, but reach no open join in the queue either: the
 packer's close comes a fixed four core cycles after the cutting sof byte, in
@@ -596,10 +620,6 @@ open_cut                                          open_cut for a free or discard
 mlfr_buffer_manager.v:198, ``!walk_splice_valid`` A walk starts only with no splice pending and its end
 stuck at 1                                        sets the splice as it clears the walk, so the two are
                                                   never set together and the term is redundant.
-mlfr_ingress_fifo.v:57, full stuck at 1 in the    The close entry follows only a FIFO overflow, which the
-close entry's write (control)                     pins cannot reach at the stated rates: drains release or
-                                                  drop one stored fragment per core cycle, and no run
-                                                  fills the FIFO above 124 of 256 bytes.
 ================================================= ======================================================
 
 Scan shift and four-state simulations

@@ -45,6 +45,7 @@ package mlfr_model_pkg;
   localparam int INT_LIP = 2;
   localparam int INT_TIMEOUT = 4;
   localparam int INT_NO_BUFFER = 8;
+  localparam int INT_FIFO_OVERFLOW = 16;
   localparam int INT_BAD_FRAME = 32;
 
   localparam int MSG_ADD_LINK = 1;
@@ -179,6 +180,7 @@ package mlfr_model_pkg;
     realtime t_message;
     bit optional;
     bit prefix;
+    bit zero_close;
     int min_bytes;
     bit gapless;
     int delta_addr[$];
@@ -199,6 +201,7 @@ package mlfr_model_pkg;
       t_message = 0;
       optional = 0;
       prefix = 0;
+      zero_close = 0;
       min_bytes = 0;
       gapless = 0;
       forbidden = 0;
@@ -970,7 +973,10 @@ package mlfr_model_pkg;
       end
     endfunction
 
+    // a prefix frame is errored and carries the first bytes of the frame sent; with zero_close it ends with one
+    // payload byte of 0, which the ingress FIFO's close entry adds after an overflow
     function bit frame_matches(mlfr_frame want, mlfr_frame seen);
+      int kept;
       if (seen.aborted) begin
         if (seen.data.size() > want.data.size()) return 0;
         foreach (seen.data[i]) if (seen.data[i] != want.data[i]) return 0;
@@ -978,8 +984,13 @@ package mlfr_model_pkg;
       end
       if (want.prefix) begin
         if (!seen.err) return 0;
-        if (seen.data.size() > want.data.size() || seen.data.size() < want.min_bytes) return 0;
-        foreach (seen.data[i]) if (seen.data[i] != want.data[i]) return 0;
+        kept = seen.data.size();
+        if (want.zero_close) begin
+          if (kept == 0 || seen.data[kept - 1] != 0) return 0;
+          kept--;
+        end
+        if (kept > want.data.size() || kept < want.min_bytes) return 0;
+        for (int i = 0; i < kept; i++) if (seen.data[i] != want.data[i]) return 0;
         return 1;
       end
       return seen.err == want.err && seen.data == want.data;

@@ -894,7 +894,10 @@ module mlfr_tb;
         "latency": test_latency();
         "reorder": test_reorder();
         "timeout": test_timeout();
-        "errors": test_errors();
+        "errors": begin
+          test_errors();
+          test_overflow();
+        end
         "lip": test_lip();
         "spi": test_spi();
         "resets": test_resets();
@@ -902,6 +905,7 @@ module mlfr_tb;
         "cases": test_cases();
         "mixed": test_mixed();
         "open_join": test_open_join();
+        "overflow": test_overflow();
         default: fail($sformatf("no test named %s", test_name));
       endcase
     endtask
@@ -1115,6 +1119,77 @@ module mlfr_tb;
       reg_read(ADDR_LINK_FRAGMENTS + 20, value);
       if (value - fragments != 150) fail($sformatf("LINK_FRAGMENTS of link 20 rose by %0d over six dropped frames, not by 150", value - fragments));
       check_free_cells();
+    endtask
+
+    // The interface manual's overflow rule (Ingress port): "If the FIFO is full, the bytes up to the end of the
+    // current frame are lost, the frame is closed as errored, FIFO_OVERFLOWS is incremented and
+    // INT_STATUS.FIFO_OVERFLOW is set." The stated rates never fill the FIFO, so this run drives in_clk at a
+    // 6.0 ns period, faster than the header parse pops, and sends one frame of 1,200 payload bytes on link 31,
+    // which overflows the FIFO within it. The run makes a single overflow, whose toggle stays set for the rest of
+    // the run, so its crossing does not rest on in_clk being the slower clock. The frame must leave as an errored
+    // prefix of itself, closed by the FIFO's close entry (one payload byte of 0) with no later sof, before
+    // anything else is sent; the next frames must then leave whole at 50 MHz.
+    task test_overflow();
+      int value;
+      int length;
+      byte_queue_t frame;
+      mlfr_frame partial;
+      length = 1200;
+      bring_up(32, 9, 600);
+      sync_bundle(31, 31);
+      drain();
+      reg_write(ADDR_FIFO_HIGH_WATER, 0);
+      reg_expect(ADDR_FIFO_OVERFLOWS, 0, "FIFO_OVERFLOWS before the overflow");
+
+      note("in_clk at 6.0 ns: one frame of 1,200 payload bytes overflows the FIFO");
+      model.lag_ns = 8000.0;
+      in_half_ns = 3.0;
+      in_hold_ns = 3.0;
+      repeat (4) @(posedge in_clk);
+      frame = mlfr_stimulus::data_frame(31, next_seq[31], 1, 1, length);
+      partial = new();
+      partial.bundle = 31;
+      for (int i = 3; i < frame.size(); i++) partial.data.push_back(frame[i]);
+      partial.err = 1;
+      partial.prefix = 1;
+      partial.zero_close = 1;
+      partial.min_bytes = 1;
+      partial.cells = (length + 1 + 63) / 64;
+      partial.t_release = $realtime;
+      model.expected_data[31].push_back(partial);
+      model.used_cells += partial.cells;
+      model.count(ADDR_LINK_FRAGMENTS + 31);
+      model.count(ADDR_LINK_ERRORS + 31);
+      model.count(ADDR_BUNDLE_FRAMES + 31);
+      model.count(ADDR_FIFO_OVERFLOWS);
+      model.raise(INT_FIFO_OVERFLOW);
+      model.bundle_state[31].expected = seq_add(next_seq[31], 1);
+      model.bundle_state[31].hunting = 0;
+      next_seq[31] = seq_add(next_seq[31], 1);
+      ingress_send(frame, 0, -1, 0);
+      in_half_ns = 10.0;
+      in_hold_ns = 10.0;
+      repeat (4) @(posedge in_clk);
+      drain(30000.0, "after the overflow, with no sof behind the overflowed frame");
+      model.lag_ns = 600.0;
+      reg_read(ADDR_FIFO_HIGH_WATER, value);
+      $display("FIGURE overflow_fifo_high_water_bytes %0d", value);
+      // the level is the write pointer as synchronized to clk_core, which trails in_clk by the synchronizer, so
+      // the register reads a few bytes under 256 at this rate
+      if (value < 224 || value > 256) fail($sformatf("FIFO_HIGH_WATER reads %0d after the overflow, not 224 to 256", value));
+      reg_expect(ADDR_FIFO_OVERFLOWS, 1, "FIFO_OVERFLOWS after one overflowed frame");
+      check_interrupts();
+      check_free_cells();
+
+      note("frames after the overflow, at 50 MHz");
+      for (int b = 0; b < 4; b++) begin
+        send_single(b, next_seq[b], mlfr_stimulus::range(1, 40));
+        next_seq[b] = seq_add(next_seq[b], 1);
+      end
+      send_single(31, next_seq[31], 20);
+      next_seq[31] = seq_add(next_seq[31], 1);
+      drain();
+      final_checks(32, 32);
     endtask
 
     // one-fragment frames released by their own events while other bundles' runs are dropped

@@ -35,18 +35,20 @@ fragments at one a cycle without a chain walk, and every free is appended to
 the buffer manager's pending list at once, also one that ends at the
 fragment still arriving, so that no free waits for a walk. The ingress FIFO
 therefore no longer overflows at the stated rates (at most 124 of 256 bytes
-in any bench run, 1 byte behind five timeouts during the walk of a dropped
-450-cell frame), and joins of released frames no longer wait behind drops. A
+in any bench run at those rates, 1 byte behind five timeouts during the walk
+of a dropped 450-cell frame), and joins of released frames no longer wait behind drops. A
 close that comes while the next fragment's event is presented goes to the
 fragment that it ends (the event's own close names its head cell), so that a
 fragment of several cells cut by in_sof no longer hands its close to the
 next fragment. The interface manual's bound for a frame drained behind a
 dropped trigger is derived from the RTL, and the latency run checks it at
 the phase corners. Each case has its test in the bench, seen to fail on the
-RTL before its mend. On the RTL and bench of commit f048a5a every run passes
-at both levels (17 of 17 items), coverage is 99.21% of lines and 98.37% of
-branches at both levels, and the block's mutants are caught 29 of 30 and 19
-of 20, the chip's 25 of 30 (below the bar of 26) and 18 of 20. The flow
+RTL before its mend. The errors run also overflows the FIFO with in_clk
+above its stated rate and checks the overflow rule of the interface manual.
+On the RTL of commit f048a5a and that bench every run passes at both levels
+(17 of 17 items), coverage is 99.63% of lines and 98.95% of branches at both
+levels, and the block's mutants are caught 29 of 30 and 19 of 20, the chip's 25 of 30
+(below the bar of 26) and 19 of 20. The flow
 writes each level's SPEF at slow, typical and fast with sign-off's RC, and
 the views, flat timing and clock report read their own corner's file.
 
@@ -153,8 +155,8 @@ Open:
 - Release 1.1: the clock ECO's first round, its measurement, the levels
   mlfr_core_eco1 and mlfr_chip_eco1 and their sign-off, and the release run
   of 1.1 (record r27).
-- The bench's two rows in tb/pending (`bench-fifo-overflow`,
-  `bench-ready-bound`), which the pins cannot show.
+- The bench's row in tb/pending `bench-ready-bound`, which the pins cannot
+  show.
 
 The history of the release run's two starts is in runs/runs.rst (records r25
 and r26), the RTL freeze in record r23, and the derivation of the outline in
