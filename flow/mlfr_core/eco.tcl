@@ -50,6 +50,24 @@ if {[catch {check_placement -verbose -report_file_name $reports/${round}_check.t
 set route_arguments [list -output_drc $reports/${round}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 route_changed $route_arguments $reports/${round}_route.log
 
+# the pass routes the changed nets only, so a short between a changed net and an unchanged neighbour that a moved
+# or new cell's pin now crowds can outlast every iteration: in r33 the first round's pass ended its iterations at
+# 367 violations, 327 of them Metal2 shorts of that kind spread over the block, unchanged over 17 iterations.
+# Every net that the pass left with violations, on both sides, loses its wires and is routed once more from its
+# guides, as the next round's start does with the nets of the report it starts from.
+set pass_markers [count_markers $reports/${round}_drc.rpt]
+if {$pass_markers > 0} {
+    set again [violating_nets $reports/${round}_drc.rpt]
+    foreach net_name $again {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "$round: $pass_markers violations after the pass, [llength $again] nets routed again"
+    route_changed $route_arguments $reports/${round}_route_again.log
+}
+
 antenna_rounds $route_antenna_rounds $round $route_arguments
 
 write_db $build/$round.odb
