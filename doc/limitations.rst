@@ -14,9 +14,9 @@ and parses only the keyed ones, so ``signoff run --only lock,design,bench``
 passes at both levels with the four rows below.
 
 The current RTL (commit f048a5a), which mends defects of release 1.0 at the
-pins, has no signed-off layout: its build (runs/runs.rst, record r32) went
+pins, has no signed-off layout: its build (runs/runs.rst, record r33) went
 through detailed routing and the first routed ECO round's repair sessions, at
--0.247 ns of slow setup, and stopped there. Release 1.0's RTL drains dropped
+-0.247 ns of slow setup, and stopped in that round's detailed routing pass. Release 1.0's RTL drains dropped
 fragments by a walk of their cells, and its FIFO overflows at the stated rates
 behind such drains; the current RTL's FIFO holds at most 124 of 256 bytes in
 the runs at the stated rates, and the errors run reaches the overflow path

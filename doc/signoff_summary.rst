@@ -9,7 +9,7 @@ release 1.0 as the release run r26 judged it: a clean clone of 9e557be (the
 code of ff05fd1, RTL b15deaf), built and signed off by ``make signoff
 SIGNOFF_ARGS=--release`` (runs/runs.rst, record r26). The verdicts of earlier
 runs are in runs/runs.rst. The current RTL (commit f048a5a, with the mends
-made after release 1.0) has not been signed off: its layout (record r32) has
+made after release 1.0) has not been signed off: its layout (record r33) has
 not reached the final stage, so no run below is of it. The ``signoff``
 command times each corner with that corner's RC; the project's clock report
 and flat timing below, and the block's timing models that the chip's run

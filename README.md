@@ -58,16 +58,21 @@ RUNT_FRAMES counting both runts (d130821), EGRESS_RESET clearing the egress
 outputs on a clk_egress edge (7766af1), drains without a walk and frees
 appended at once (5e16d9d to 6b19045), and the close of a fragment cut by
 in_sof (f048a5a); the latency bound of 582a4ca is a document derived from
-the RTL. The current RTL's build (record r32 in runs/runs.rst, RTL of
-f048a5a, flow of commit 4f26530) ran from synthesis through detailed routing
-with no violations and through the first routed ECO round's repair sessions,
-which took slow setup from -0.972 ns routed to -0.247 ns (TNS -9.0 ns; worst
-paths from the reorder's command queue through the command port into the
-packer and the buffer manager). The later ECO rounds, the final stage, the
-parasitics of each corner, the views, the chip and `signoff run` at every
-level of this RTL have not run. Every layout figure below is release 1.0's,
-of the old RTL, and its views, flat timing and clock report were on typical
-wires at every corner.
+the RTL. The current RTL's build (record r33 in runs/runs.rst, RTL of
+f048a5a, flow of commit 08d15ff; r32's figures repeated exactly on a new
+machine) ran from synthesis through detailed routing with no violations and
+through the first routed ECO round's repair sessions, which took slow setup
+from -0.972 ns routed to -0.247 ns (TNS -9.0 ns; worst paths from the
+reorder's command queue through the command port into the packer and the
+buffer manager). The round's detailed routing pass ended its iterations at
+367 violations, Metal2 shorts between changed and unchanged nets that a pass
+of the changed nets cannot move; the flow now routes both sides again within
+the round (commit 07016dd, not yet run), and the pass was stopped before it
+wrote eco.odb. The rest of the first round, the later ECO rounds, the final
+stage, the parasitics of each corner, the views, the chip and `signoff run`
+at every level of this RTL have not run. Every layout figure below is
+release 1.0's, of the old RTL, and its views, flat timing and clock report
+were on typical wires at every corner.
 
 The scripts of a clock ECO on release 1.0's block (level mlfr_core_eco1,
 record r27) stay in the tree outside the build. They run at commit effbe0b.
@@ -133,8 +138,8 @@ Open:
   (verification document, section Mutants).
 - The layout of the mended RTL to GDS, the chip on it, and `signoff run` at
   both levels with the project's checks, with the figures of each corner's
-  parasitics. Record r32 ends in the first routed ECO round at -0.247 ns
-  slow setup.
+  parasitics. Record r33 ends in the first routed ECO round's routing
+  pass, at -0.247 ns slow setup after its repair sessions.
 - Flat timing, core insertion and the skew at the fast corner at each
   corner's own parasitics: release 1.0's figures were read on typical wires
   at both corners, and no finished layout has been measured since the flow
@@ -213,6 +218,7 @@ seven hours, its sign-off part about 2.2 hours, and `make release` five
 minutes (record r26). Build output goes to `build/`, which is never
 committed.
 
-`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of f0056b8
-in 1,237 s, beside a layout run on the same machine. The later commits change
-only documents, records, the pending rows' text and a picture.
+`.ci/run` (`make ci` with an empty HOME) passed on a clean clone of b16814b
+in 1,534 s, beside a layout run on the same machine. The later commits change
+the routed ECO round's script (eco.tcl, which `make ci` does not reach),
+documents, records and a picture.
