@@ -32,12 +32,8 @@ source flow/mlfr_core/route_changed.tcl
 # nets that the detailed router left with violations lose their wires and are routed again from their guides
 # (r22: one write-data net of u_data_2 shorted to the SRAM's Metal4 supply pins through two antenna rounds)
 set violating [expr {[file exists $reports/$previous_drc] ? [violating_nets $reports/$previous_drc] : {}}]
-foreach net_name $violating {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "$round: $net_name had router violations and is routed again"
-    }
+foreach net_name [unroute_nets $violating] {
+    puts "$round: $net_name had router violations and is routed again"
 }
 
 # filler before routing, so that the router sees the rows closed, as at global route
@@ -57,13 +53,7 @@ route_changed $route_arguments $reports/${round}_route.log
 # guides, as the next round's start does with the nets of the report it starts from.
 set pass_markers [count_markers $reports/${round}_drc.rpt]
 if {$pass_markers > 0} {
-    set again [violating_nets $reports/${round}_drc.rpt]
-    foreach net_name $again {
-        set net [$block findNet $net_name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    set again [unroute_nets [violating_nets $reports/${round}_drc.rpt]]
     puts "$round: $pass_markers violations after the pass, [llength $again] nets routed again"
     route_changed $route_arguments $reports/${round}_route_again.log
 }

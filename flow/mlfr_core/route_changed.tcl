@@ -240,6 +240,21 @@ proc route_changed {arguments log {free {}}} {
     }
 }
 
+# the named nets that have wires lose them, so that the next detailed route takes them from their guides; returns
+# the names of the nets it unrouted
+proc unroute_nets {names} {
+    global block
+    set unrouted {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend unrouted $name
+        }
+    }
+    return $unrouted
+}
+
 # the signal nets that a detailed router's report lists with violations
 proc violating_nets {report} {
     set nets {}
